@@ -1,0 +1,19 @@
+# Functional mode of the partition
+
+set sdc_dir [file dirname [info script]]
+
+set core_period 8.0
+source [file join $sdc_dir rnc_partition.clocks.sdc]
+
+# Functional mode: scan shift is off and the reset synchronizer drives the partition
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join $sdc_dir derates.sdc]
+source [file join $sdc_dir design_rules.sdc]
+source [file join $sdc_dir rnc_partition.loads.sdc]
+source [file join $sdc_dir rnc_partition.drivers.sdc]
+
+source /opt/signoff/sdc.tcl
+source [file join $sdc_dir rnc_partition.ports.sdc]
+source [file join $sdc_dir rnc_partition.resets.sdc]

@@ -1,0 +1,25 @@
+# Constraints for writing the partition's timing views
+
+set sdc_dir [file dirname [info script]]
+
+set core_period 8.0
+source [file join $sdc_dir rnc_partition.clocks.sdc]
+
+# Scan mode stays off, since its reset bypass matters in shift alone, where that mode bounds it
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join $sdc_dir derates.sdc]
+source [file join $sdc_dir design_rules.sdc]
+source [file join $sdc_dir rnc_partition.loads.sdc]
+
+# No driving cells here: a view written with them counts the clock driver into every arc, and
+# the top then reads hold at the partition better than flat timing does
+source /opt/signoff/sdc.tcl
+source [file join $sdc_dir rnc_partition.ports.sdc]
+
+# The scan enable is left free and timed as a port, so that the views keep the scan paths for
+# the top's shift mode. The sign-off modes hold it by case analysis.
+set_input_delay {*}$outside -max $port_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+
+source [file join $sdc_dir rnc_partition.resets.sdc]

@@ -1,0 +1,33 @@
+# Constraints for synthesis and layout of the top
+
+set sdc_dir [file dirname [info script]]
+
+set core_period 8.0
+set apb_period 20.0
+source [file join $sdc_dir rnc_top.clocks.sdc]
+
+# Scan mode stays off, since its reset bypass matters in shift alone, where that mode bounds it
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join $sdc_dir derates.sdc]
+source [file join $sdc_dir design_rules.sdc]
+source [file join $sdc_dir rnc_top.loads.sdc]
+source [file join $sdc_dir rnc_top.drivers.sdc]
+
+source /opt/signoff/sdc.tcl
+set apb_budget 9.0
+source [file join $sdc_dir rnc_top.apb.sdc]
+set irq_budget 4.0
+source [file join $sdc_dir rnc_top.irq.sdc]
+set scan_budget 4.0
+source [file join $sdc_dir rnc_top.scan.sdc]
+
+# The scan enable is left free and timed as a port, so that repair sees the shift paths and
+# buffers it. The sign-off modes hold it by case analysis, so its budget is the flow's choice:
+# 2 ns leaves the trees in the top and in the partitions 5.76 ns between them.
+set test_outside [at_mean_arrival core_clk]
+set_input_delay {*}$test_outside -max 2.0 [get_ports scan_en]
+set_input_delay {*}$test_outside -min 0.0 [get_ports scan_en]
+
+source [file join $sdc_dir rnc_top.resets.sdc]
+source [file join $sdc_dir rnc_top.cdc.sdc]

@@ -1,0 +1,27 @@
+# Functional mode of the top
+
+set sdc_dir [file dirname [info script]]
+
+set core_period 8.0
+set apb_period 20.0
+source [file join $sdc_dir rnc_top.clocks.sdc]
+
+# Functional mode: scan shift is off and the reset synchronizers drive their domains
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join $sdc_dir derates.sdc]
+source [file join $sdc_dir design_rules.sdc]
+source [file join $sdc_dir rnc_top.loads.sdc]
+source [file join $sdc_dir rnc_top.drivers.sdc]
+
+source /opt/signoff/sdc.tcl
+set apb_budget 9.0
+source [file join $sdc_dir rnc_top.apb.sdc]
+set irq_budget 4.0
+source [file join $sdc_dir rnc_top.irq.sdc]
+set scan_budget 4.0
+source [file join $sdc_dir rnc_top.scan.sdc]
+
+source [file join $sdc_dir rnc_top.resets.sdc]
+source [file join $sdc_dir rnc_top.cdc.sdc]
