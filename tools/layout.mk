@@ -1,0 +1,2 @@
+# Place and route tool
+PNR ?= laypnr -exit

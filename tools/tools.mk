@@ -1,0 +1,73 @@
+# How the project calls its tools; the Makefile includes this file
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+include tools/layout.mk
+
+# Synthesis of one level: $(SYNTH) LEVEL writes build/LEVEL/synth.v, synth.sdc and stages/
+SYNTH ?= $(GATESYN) tools/synth.tcl
+
+SYNTH_COMMON = tools/synth.tcl $(wildcard rtl/common/*.sv) constraints/derates.sdc constraints/design_rules.sdc
+SYNTH_PARTITION = $(SYNTH_COMMON) $(wildcard rtl/partition/*.sv) $(wildcard constraints/rnc_partition.*.sdc)
+SYNTH_TOP = $(SYNTH_PARTITION) $(wildcard rtl/top/*.sv) $(wildcard constraints/rnc_top.*.sdc) views/abus_phy_slow.lib
+
+build/rnc_partition/synth.v: $(SYNTH_PARTITION)
+	@mkdir -p $(@D)
+	$(SYNTH) rnc_partition > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+build/rnc_top/synth.v: $(SYNTH_TOP) $(wildcard build/rnc_partition/rnc_partition_slow.lib)
+	@mkdir -p $(@D)
+	$(SYNTH) rnc_top > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+.PHONY: synth_partition synth_top
+synth_partition: build/rnc_partition/synth.v
+synth_top: build/rnc_top/synth.v
+
+# Equivalence of a level's synthesized netlist with its RTL, guided by the stages of synthesis.
+# eqcheck refuses paths through links and inputs in its own folder, so the job runs in the real
+# build folder with its inputs one level below. Both clocks of the top are listed, which needs
+# control_rule off. The partition needs it too, because a register that resets to 1 sits inverted
+# on a flop with a clear and so has no partner of the same sense in the RTL.
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBS_rnc_partition = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_LIBS_rnc_top = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(abspath views/abus_phy_slow.lib)
+EQUIV_CLOCKS_rnc_partition = 'core_clk'
+EQUIV_CLOCKS_rnc_top = 'core_clk', 'apb_clk'
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+build/%/equiv/verdict.txt: build/%/synth.v
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp -r build/$*/synth.v build/$*/reference.v build/$*/reference.v.boxes build/$*/stages $(@D)/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS_$*),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQUIV_CLOCKS_$*)]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep Verdict run.log | tail -1; test $$status -eq 0; }
+	grep Verdict $(@D)/run.log | tail -1 > $@
+
+.PHONY: equiv_partition equiv_top
+equiv_partition: build/rnc_partition/equiv/verdict.txt
+equiv_top: build/rnc_top/equiv/verdict.txt
