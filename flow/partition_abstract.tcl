@@ -1,0 +1,36 @@
+# Partition views for the level above: LEF abstract, or the timing model of one corner
+
+source [file join [file dirname [info script]] rnc_partition.settings.tcl]
+set_thread_count $thread_count
+
+set view $::env(ABSTRACT_VIEW)
+if {$view ne "lef" && $view ni $corners} {
+  error "ABSTRACT_VIEW must be lef or one of $corners, not $view"
+}
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+
+# LEF abstract
+# Signals use Metal1 to Metal5 everywhere inside, so those layers are closed whole
+# and only the pins and the TopMetal1 supply stripes stay open to the level above.
+if {$view eq "lef"} {
+  read_db $results_dir/5_place.odb
+  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+  exit
+}
+
+# Timing model
+# One corner per session, since with several loaded every view takes the slow
+# clock-to-output. The views' constraints set no driving cells, which the model would
+# otherwise count into every arc that starts at an input.
+foreach lib [dict get $liberty $view] {
+  read_liberty $lib
+}
+read_db $results_dir/5_place.odb
+read_sdc $views_sdc_file
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$view $results_dir/${design}_$view.lib

@@ -1,0 +1,65 @@
+# Partition placement: timing-driven global placement, repair, detailed placement
+
+source [file join [file dirname [info script]] rnc_partition.settings.tcl]
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib [dict get $liberty slow] {
+  read_liberty $lib
+}
+read_db $results_dir/4_scan.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global placement
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Port buffers and repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Detailed placement
+detailed_placement
+improve_placement
+check_placement
+
+global_connect
+write_db $results_dir/5_place.odb
+write_def $results_dir/5_place.def
+write_verilog $results_dir/5_place.v
+
+# Placed timing
+estimate_parasitics -placement
+report_cell_usage
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 20 -unique_paths_to_endpoint -sort_by_slack \
+  -fields {capacitance slew fanout} -digits 3 > $results_dir/5_place_paths.rpt
+report_failing_paths -format tsv -slack_max 0.2 -file $results_dir/5_place_failing.tsv
+
+# Congestion
+global_route -allow_congestion -verbose -congestion_report_file $results_dir/5_place_congestion.rpt
+estimate_parasitics -global_routing
+puts "Timing on global routes"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -group_path_count 20 -unique_paths_to_endpoint -sort_by_slack \
+  -fields {capacitance slew fanout} -digits 3 > $results_dir/5_place_grt_paths.rpt
+report_failing_paths -format tsv -slack_max 0.2 -file $results_dir/5_place_grt_failing.tsv
+
+# Static IR drop, fed at the TopMetal1 supply pins
+foreach net [list $power_net $ground_net] {
+  analyze_power_grid -net $net -source_type STRAPS
+}
