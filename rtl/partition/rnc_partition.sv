@@ -5,7 +5,7 @@
 // adds a value other than zero.
 
 module rnc_partition #(
-  parameter int LANES = 5
+  parameter int LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
