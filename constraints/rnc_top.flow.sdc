@@ -23,10 +23,11 @@ set scan_budget 4.0
 source [file join $sdc_dir rnc_top.scan.sdc]
 
 # The scan enable is left free and timed as a port, so that repair sees the shift paths and
-# buffers it. The sign-off modes hold it by case analysis, so its budget is the flow's choice:
-# 2 ns leaves the trees in the top and in the partitions 5.76 ns between them.
+# buffers it. It only changes in shift and capture at 25 MHz, so the trees in the top and in
+# the partitions share 24 ns, written as an arrival 16 ns ahead of the 8 ns edge. The sign-off
+# modes hold it by case analysis.
 set test_outside [at_mean_arrival core_clk]
-set_input_delay {*}$test_outside -max 2.0 [get_ports scan_en]
+set_input_delay {*}$test_outside -max -16.0 [get_ports scan_en]
 set_input_delay {*}$test_outside -min 0.0 [get_ports scan_en]
 
 source [file join $sdc_dir rnc_top.resets.sdc]
