@@ -10,9 +10,10 @@ set thread_count 4
 # Kit and platform
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The platform's technology and cell LEFs are the ones the sign-off reads the layout with
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set cell_lefs [list $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
 foreach master $sram_masters {
   lappend cell_lefs $kit_dir/sg13g2_sram/lef/$master.lef
 }
@@ -50,15 +51,16 @@ set sram_register_depth 40.0
 # Floorplan: outline
 # The width is the strips plus the port column. The height follows from the standard-cell
 # area at the utilization target, counted over the core less the SRAM outlines. The cell
-# area is that of the synthesized netlist with its flops swapped for scan flops.
+# area is that of the synthesized netlist at LANES = 4. The port column is as wide as keeps
+# the spine of the 1.3:1 die at 500 um or more under the 7 mm2 cap.
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set die_margin_x 4.8
 set die_margin_y 3.78
-set port_column_width 400.0
+set port_column_width 440.0
 set utilization_target 0.62
-set cell_area_um2 810100.0
+set cell_area_um2 524900.0
 
 # Floorplan: tracks
 # Cell pins sit on a 0.48 um by 0.42 um grid, so Metal1 to Metal5 take that grid

@@ -16,8 +16,9 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 
-set tech_lef [input_file TOP_TECH_LEF $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef]
-set cell_lef [input_file TOP_CELL_LEF $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+# The platform's technology and cell LEFs are the ones the sign-off reads the layout with
+set tech_lef [input_file TOP_TECH_LEF $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
+set cell_lef [input_file TOP_CELL_LEF $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]
 set sram_lef [input_file TOP_SRAM_LEF $kit_dir/sg13g2_sram/lef/$sram_master.lef]
 set partition_lef [input_file TOP_PARTITION_LEF $root/build/rnc_partition/rnc_partition.lef]
 set phy_lef [input_file TOP_PHY_LEF $root/views/abus_phy.lef]
