@@ -1,6 +1,6 @@
 // Coefficient access to the taps and secondary-path SRAMs. A request is held until the sequencer is idle
 // with no beat waiting. It then holds the broadcast ready low, makes one SRAM access once ready is low,
-// and is answered by one acknowledge four cycles later, after which ready may rise again. Writes and
+// and is answered by one acknowledge five cycles later, after which ready may rise again. Writes and
 // accesses to the unused address range are acknowledged with zero read data.
 
 module coef_port (
@@ -40,7 +40,7 @@ module coef_port (
   logic [10:0] pending_addr;
   logic [31:0] pending_wdata;
   logic        issue;
-  logic [3:0]  in_flight;
+  logic [4:0]  in_flight;
   logic        high_half;
   logic        request_clk;
 
@@ -85,24 +85,33 @@ module coef_port (
 
   // No beat can move in the issue cycle, because ready is already low
   assign issue      = pending & serve_en & ~bc_ready;
-  assign active     = in_flight != 4'd0;
+  assign active     = in_flight != 5'd0;
   assign hold_ready = (pending & serve_en) | active;
 
-  // SRAM access, taps for a[10] = 0 and secondary path for a[10:9] = 2'b10
-  assign taps_req  = issue & ~pending_addr[10];
-  assign spath_req = issue & (pending_addr[10:9] == 2'b10);
+  // SRAM access, taps for a[10] = 0 and secondary path for a[10:9] = 2'b10. The request leaves through a
+  // register because the SRAMs are far from the sequencer state behind the issue. The held request stays
+  // as it is until the acknowledge, so address and data need no register of their own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taps_req  <= 1'b0;
+      spath_req <= 1'b0;
+    end else begin
+      taps_req  <= issue & ~pending_addr[10];
+      spath_req <= issue & (pending_addr[10:9] == 2'b10);
+    end
+  end
   assign mem_we    = pending_we;
   assign high_half = pending_addr[10] ? pending_addr[0] : pending_addr[9];
   assign mem_wmask = high_half ? 2'b10 : 2'b01;
   assign mem_addr  = pending_addr[10] ? {1'b0, pending_addr[8:1]} : pending_addr[8:0];
   assign mem_wdata = {pending_wdata, pending_wdata};
 
-  // Read data returns four cycles after the request
+  // Read data returns five cycles after the issue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_flight <= 4'd0;
+      in_flight <= 5'd0;
     end else begin
-      in_flight <= {in_flight[2:0], issue};
+      in_flight <= {in_flight[3:0], issue};
     end
   end
 
@@ -111,8 +120,8 @@ module coef_port (
       coef_ack   <= 1'b0;
       coef_rdata <= 32'h0;
     end else begin
-      coef_ack <= in_flight[3];
-      if (in_flight[3]) begin
+      coef_ack <= in_flight[4];
+      if (in_flight[4]) begin
         if (pending_we || pending_addr[10:9] == 2'b11) begin
           coef_rdata <= 32'h0;
         end else if (pending_addr[10]) begin

@@ -1,5 +1,6 @@
 // Packs the 32 new filtered-x values, read out of the lanes in order p = 16s + 4r + m, into the
-// four-mic words of the filtered-x histories
+// four-mic words of the filtered-x histories. Each saturated value is registered beside the sum tree
+// first, because the packed word is placed towards both histories.
 
 module fx_pack (
   input  logic        clk,
@@ -17,6 +18,9 @@ module fx_pack (
 
   logic [15:0] saturated;
   logic [47:0] shifted;
+  logic        held_valid;
+  logic [4:0]  held_index;
+  logic [15:0] held;
   logic [47:0] collect;
   logic        last;
   logic        collect_clk;
@@ -35,11 +39,24 @@ module fx_pack (
     end
   end
 
-  assign last = value_valid & (value_index[1:0] == 2'd3);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= value_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_index <= value_index;
+    held       <= saturated;
+  end
+
+  assign last = held_valid & (held_index[1:0] == 2'd3);
 
   cg_wrap u_cg_collect (
     .clk     (clk),
-    .enable  (value_valid),
+    .enable  (held_valid),
     .scan_en (scan_en),
     .gclk    (collect_clk)
   );
@@ -52,11 +69,11 @@ module fx_pack (
   );
 
   always_ff @(posedge collect_clk) begin
-    collect <= {saturated, collect[47:16]};
+    collect <= {held, collect[47:16]};
   end
 
   always_ff @(posedge word_clk) begin
-    word <= {saturated, collect[47:0]};
+    word <= {held, collect[47:0]};
   end
 
   // Pair i = 2r + s of the finished word
@@ -66,7 +83,7 @@ module fx_pack (
       word_pair  <= 3'd0;
     end else begin
       word_valid <= last;
-      word_pair  <= {value_index[3:2], value_index[4]};
+      word_pair  <= {held_index[3:2], held_index[4]};
     end
   end
 

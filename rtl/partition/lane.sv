@@ -1,8 +1,8 @@
 // One multiply-accumulate lane. An operation enters with a 16-bit and a 32-bit signed operand, is
-// multiplied in two stages (four 8x16 partial products, then their 48-bit sum) and then either adds into
-// an entry of the caller's accumulator file or leaves as a product for the tap update. The entry is read
-// beside the product sum and taken from the accumulate stage when that stage is writing it, so
-// back-to-back sums into one entry need no stall. The lane runs on its own clock gate, open while an
+// multiplied in two stages (a carry-save tree down to a sum and a carry word, then their 48-bit sum) and
+// then either adds into an entry of the caller's accumulator file or leaves as a product for the tap
+// update. The entry is read beside the product sum and taken from the accumulate stage when that stage
+// is writing it, so back-to-back sums into one entry need no stall. The lane runs on its own clock gate, open while an
 // operation is in flight, so its stage registers load on every edge and only the valid bits count.
 
 module lane (
@@ -48,13 +48,18 @@ module lane (
   logic [2:0]  tag2;
   logic [15:0] a0;
   logic [31:0] b0;
-  logic [23:0] partial_ll;
-  logic [24:0] partial_hl;
-  logic [24:0] partial_lh;
-  logic [23:0] partial_hh;
+  localparam int ROWS [5] = '{9, 6, 4, 3, 2};
+
+  logic [16:0] booth_source;
+  logic [2:0]  digit;
+  logic [32:0] magnitude;
+  logic [32:0] signed_row;
+  logic [47:0] row [5][9];
+  logic [47:0] partial_sum;
+  logic [47:0] partial_carry;
+  logic [47:0] product_sum;
   logic [47:0] product2;
   logic [47:0] acc2;
-  logic [39:0] product_upper;
 
   cg_wrap u_cg (
     .clk     (clk),
@@ -86,20 +91,56 @@ module lane (
     b0          <= op_b;
   end
 
-  // Partial products of the halves of a and b, the low halves taken as unsigned
-  always_ff @(posedge gclk) begin
-    accumulate1 <= accumulate0;
-    first1      <= first0;
-    entry1      <= entry0;
-    tag1        <= tag0;
-    partial_ll  <= a0[7:0] * b0[15:0];
-    partial_hl  <= 25'($signed(a0[15:8]) * $signed({1'b0, b0[15:0]}));
-    partial_lh  <= 25'($signed({1'b0, a0[7:0]}) * $signed(b0[31:16]));
-    partial_hh  <= 24'($signed(a0[15:8]) * $signed(b0[31:16]));
+  // Partial products of the radix-4 digits of a, each row with its sign bit inverted so that no row needs
+  // sign extension. The corrections for those bits add -2^32 * 0x5555 modulo 2^48, which shares the last
+  // row with the ones that complete each negated row.
+  always_comb begin
+    booth_source = {a0, 1'b0};
+    row[0][8]    = 48'hAAAB_0000_0000;
+    for (int j = 0; j < 8; j++) begin
+      digit = booth_source[2 * j +: 3];
+      if (digit == 3'b001 || digit == 3'b010 || digit == 3'b101 || digit == 3'b110) begin
+        magnitude = {b0[31], b0};
+      end else if (digit == 3'b011 || digit == 3'b100) begin
+        magnitude = {b0, 1'b0};
+      end else begin
+        magnitude = 33'h0;
+      end
+      signed_row = magnitude ^ {33{digit[2]}};
+      row[0][j] = 48'({~signed_row[32], signed_row[31:0]}) << (2 * j);
+      row[0][8][2 * j] = digit[2];
+    end
+
+    // Carry-save tree, 9 rows down to 2 in four levels of full adders
+    for (int j = 0; j < 4; j++) begin
+      for (int r = 0; r < 9; r++) begin
+        row[j + 1][r] = 48'h0;
+      end
+      for (int g = 0; g < 3; g++) begin
+        if (g < ROWS[j] / 3) begin
+          row[j + 1][2 * g]     = row[j][3 * g] ^ row[j][3 * g + 1] ^ row[j][3 * g + 2];
+          row[j + 1][2 * g + 1] = ((row[j][3 * g] & row[j][3 * g + 1]) | (row[j][3 * g] & row[j][3 * g + 2]) | (row[j][3 * g + 1] & row[j][3 * g + 2])) << 1;
+        end
+      end
+      for (int r = 0; r < 9; r++) begin
+        if (r >= 3 * (ROWS[j] / 3) && r < ROWS[j]) begin
+          row[j + 1][r - ROWS[j] / 3] = row[j][r];
+        end
+      end
+    end
   end
 
-  // Full product, whose low 8 bits are those of the lowest partial product
-  assign product_upper = 40'({8'h00, partial_ll[23:8]}) + 40'($signed(partial_hl)) + 40'($signed({partial_lh, 8'h00})) + $signed({partial_hh, 16'h0000});
+  always_ff @(posedge gclk) begin
+    accumulate1   <= accumulate0;
+    first1        <= first0;
+    entry1        <= entry0;
+    tag1          <= tag0;
+    partial_sum   <= row[4][0];
+    partial_carry <= row[4][1];
+  end
+
+  // Full product
+  assign product_sum = partial_sum + partial_carry;
 
   assign acc_read       = valid1 & accumulate1;
   assign acc_read_entry = entry1;
@@ -109,7 +150,7 @@ module lane (
     first2      <= first1;
     entry2      <= entry1;
     tag2        <= tag1;
-    product2    <= {product_upper, partial_ll[7:0]};
+    product2    <= product_sum;
     if (acc_we && entry2 == entry1) begin
       acc2 <= acc_sum;
     end else begin

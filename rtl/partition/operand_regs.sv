@@ -6,6 +6,7 @@ module operand_regs (
   input  logic             clk,
   input  logic             scan_en,
 
+  input  logic             beat_pop,
   input  logic             beat_load,
   input  logic             beat_shift,
   input  logic [63:0]      beat_data,
@@ -34,12 +35,26 @@ module operand_regs (
   output logic [4:0]       leak
 );
 
+  logic [63:0] taken;
   logic [63:0] previous;
+  logic        taken_clk;
   logic        current_clk;
   logic        shift_clk;
   logic        error_clk;
 
-  // Beat history for the tail products
+  // Beat history for the tail products. The sequencer's load and shift come a cycle after the beat left the
+  // skid buffer, so the beat is held here until then.
+  cg_wrap u_cg_taken (
+    .clk     (clk),
+    .enable  (beat_pop),
+    .scan_en (scan_en),
+    .gclk    (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    taken <= beat_data;
+  end
+
   cg_wrap u_cg_current (
     .clk     (clk),
     .enable  (beat_load),
@@ -55,7 +70,7 @@ module operand_regs (
   );
 
   always_ff @(posedge current_clk) begin
-    current <= beat_data;
+    current <= taken;
   end
 
   always_ff @(posedge shift_clk) begin

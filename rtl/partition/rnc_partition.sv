@@ -482,6 +482,7 @@ module rnc_partition #(
   operand_regs u_operand_regs (
     .clk          (core_clk),
     .scan_en      (scan_en),
+    .beat_pop     (beat_pop),
     .beat_load    (beat_load),
     .beat_shift   (beat_shift),
     .beat_data    (beat_data),
@@ -553,6 +554,7 @@ module rnc_partition #(
     logic [4:0]  file_index;
     logic        acc_read;
     logic [4:0]  acc_read_entry;
+    logic [31:0] tap_selected;
     logic [33:0] tap_difference;
     logic        acc_we;
     logic [4:0]  acc_entry;
@@ -560,6 +562,16 @@ module rnc_partition #(
     logic        read_en;
     logic [4:0]  read_entry;
     logic        read_tail;
+    logic        at_head;
+    logic        at_fx;
+    logic        at_upd;
+    logic [4:0]  at_cycle;
+    logic        first_fx;
+    logic        grad_enable;
+    logic        update_enable;
+    logic        tail_enable;
+    logic        tap0_update;
+    logic        window_parity;
 
     for (genvar c = 0; c < 32; c++) begin : g_rom
       assign head_rom[c]   = head_code(LANES, l, c);
@@ -567,15 +579,42 @@ module rnc_partition #(
       assign update_rom[c] = update_code(LANES, l, c);
     end
 
+    // Window state, copied next to the lane so that no sequencer register drives every lane
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        at_head       <= 1'b0;
+        at_fx         <= 1'b0;
+        at_upd        <= 1'b0;
+        grad_enable   <= 1'b0;
+        update_enable <= 1'b0;
+        tail_enable   <= 1'b0;
+        tap0_update   <= 1'b0;
+      end else begin
+        at_head       <= head_window;
+        at_fx         <= fx_window;
+        at_upd        <= upd_window;
+        grad_enable   <= grad_en;
+        update_enable <= update_en;
+        tail_enable   <= tail_en;
+        tap0_update   <= tap0_refresh;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      at_cycle      <= window_cycle;
+      first_fx      <= fx_first;
+      window_parity <= parity;
+    end
+
     // Operation of this cycle
     always_comb begin
       op_code = 13'h0;
-      if (head_window) begin
-        op_code = head_rom[window_cycle];
-      end else if (fx_window) begin
-        op_code = fx_rom[window_cycle];
-      end else if (upd_window) begin
-        op_code = update_rom[window_cycle];
+      if (at_head) begin
+        op_code = head_rom[at_cycle];
+      end else if (at_fx) begin
+        op_code = fx_rom[at_cycle];
+      end else if (at_upd) begin
+        op_code = update_rom[at_cycle];
       end
     end
 
@@ -590,9 +629,9 @@ module rnc_partition #(
       unique case (kind)
         KIND_HEAD,
         KIND_FX:     op_valid = 1'b1;
-        KIND_GRAD:   op_valid = grad_en;
-        KIND_UPDATE: op_valid = update_en;
-        KIND_TAIL:   op_valid = tail_en;
+        KIND_GRAD:   op_valid = grad_enable;
+        KIND_UPDATE: op_valid = update_enable;
+        KIND_TAIL:   op_valid = tail_enable;
         default:     op_valid = 1'b0;
       endcase
     end
@@ -601,13 +640,13 @@ module rnc_partition #(
     always_comb begin
       op_entry = op_code[4:0];
       if (kind == KIND_GRAD) begin
-        op_entry = op_code[4:0] | {4'h0, parity};
+        op_entry = op_code[4:0] | {4'h0, window_parity};
       end else if (kind == KIND_UPDATE) begin
-        op_entry = op_code[4:0] | {4'h0, ~parity};
+        op_entry = op_code[4:0] | {4'h0, ~window_parity};
       end
     end
 
-    assign op_first = (kind == KIND_FX && fx_first) || (kind == KIND_GRAD && mic == 2'd0);
+    assign op_first = (kind == KIND_FX && first_fx) || (kind == KIND_GRAD && mic == 2'd0);
 
     // Operands, with only the pairs that this lane's programs name
     always_comb begin
@@ -655,7 +694,7 @@ module rnc_partition #(
 
     // In window 2 the tail slots of tap 0 refresh the tap-0 registers instead
     for (genvar i = 0; i < 8; i++) begin : g_tap0
-      assign lane_tap0_load[l][i] = (kind == KIND_TAIL) && tap0_refresh && (pair == 3'(i));
+      assign lane_tap0_load[l][i] = (kind == KIND_TAIL) && tap0_update && (pair == 3'(i));
     end
 
     lane u_lane (
@@ -682,12 +721,17 @@ module rnc_partition #(
 
     // New tap of this lane's pair, sat32(kept - (mu * g32 >>> 15))
     always_comb begin
-      tap_difference = 34'h0;
+      tap_selected = 32'h0;
       for (int i = l; i < 8; i = i + LANES) begin
         if (lane_product_tag[l] == 3'(i)) begin
-          tap_difference = {{2{tap_kept[i][31]}}, tap_kept[i]} - {lane_product[l][47], lane_product[l][47:15]};
+          tap_selected = tap_kept[i];
         end
       end
+    end
+
+    assign tap_difference = 34'($signed(tap_selected)) - 34'($signed(lane_product[l][47:15]));
+
+    always_comb begin
       if (tap_difference[33:31] == 3'b000 || tap_difference[33:31] == 3'b111) begin
         lane_tap[l] = tap_difference[31:0];
       end else if (tap_difference[33]) begin

@@ -3,7 +3,8 @@
 // finishes the last tail products. A window starts when its beat is at the head of the skid buffer and
 // lasts a fixed number of cycles, in which the lanes follow their programs and the SRAM accesses sit at
 // fixed cycles. A BIST request ends the sample in process and drops its beats. Reset and every BIST run
-// are followed by zeroing all four SRAMs.
+// are followed by zeroing all four SRAMs. Every control of the datapath leaves through a register, so the
+// datapath runs one cycle behind the state here, and the lanes take their own copies of the window.
 
 module seq (
   input  logic            clk,
@@ -106,6 +107,18 @@ module seq (
   logic [1:0]  spath_tag [4];
   logic [3:0]  fxh_tag [2][4];
   logic [2:0]  taps_tag [4];
+  logic        abort;
+  logic [1:0]  fxh_request;
+  logic        fxh_write;
+  logic [8:0]  fxh_address [2];
+  logic        taps_request;
+  logic        taps_write;
+  logic [8:0]  taps_address;
+  logic        taps_update_data;
+  logic        spath_request;
+  logic        spath_write;
+  logic [7:0]  spath_address;
+  logic [7:0]  fx_destination;
 
   // Window length and end
   always_comb begin
@@ -229,15 +242,16 @@ module seq (
   end
 
   // Beat handshake
-  assign beat_pop   = (window_start & needs_beat) | (state == ST_IDLE && beat_valid && !bist_pending);
-  assign beat_load  = beat_pop;
-  assign beat_shift = window_start & (state == ST_UPD) & (next_index != 8'd0);
-  assign error_load = window_start & (state == ST_UPD) & (next_index == 8'd0);
-  assign accept_en  = (state != ST_INIT) & (state != ST_BIST) & ~bist_pending;
-  assign flush      = (state == ST_BIST);
+  assign beat_pop      = (window_start & needs_beat) | (state == ST_IDLE && beat_valid && !bist_pending);
+  assign error_load    = window_start & (state == ST_UPD) & (next_index == 8'd0);
+  assign accept_en     = (state != ST_INIT) & (state != ST_BIST) & ~bist_pending;
+  assign flush         = (state == ST_BIST);
   assign coef_serve_en = (state == ST_IDLE) & ~beat_waiting & ~bist_pending;
 
-  // Lane program selection
+  // A sample that BIST ends issues no more SRAM accesses, so none reaches a macro beside the collar's
+  assign abort = bist_pending & (state != ST_BIST) & (state != ST_INIT) & (state != ST_IDLE);
+
+  // Lane program selection, which each lane registers for itself
   assign head_window  = (state == ST_HEAD) & in_window;
   assign fx_window    = (state == ST_FX) & in_window;
   assign upd_window   = (state == ST_UPD) & in_window;
@@ -249,35 +263,29 @@ module seq (
   assign tap0_refresh = index == 8'd2;
   assign parity       = index[0];
 
-  // Tail read-out after the HEAD products, and filtered-x read-out after the last FX window
-  assign tail_read     = head_window & (wc >= head_len - 5'd2);
-  assign tail_speaker  = wc == head_len - 5'd1;
-  assign fx_read       = (state == ST_FXOUT) && (count >= 9'd2) && (count <= 9'd33);
-  assign fx_read_index = 5'(count - 9'd2);
-
-  assign init_clear = (state == ST_INIT) && (count == 9'd0);
-
   // Filtered-x histories: zeroing, new words from the read-out, and the words of the next window's gradients
   assign fx_slot = pointer - 7'(index + 8'd1);
 
   always_comb begin
-    fxh_req     = 2'b00;
-    fxh_we      = 1'b0;
-    fxh_addr[0] = count;
-    fxh_addr[1] = count;
+    fxh_request    = 2'b00;
+    fxh_write      = 1'b0;
+    fxh_address[0] = count;
+    fxh_address[1] = count;
     if (state == ST_INIT) begin
-      fxh_req = 2'b11;
-      fxh_we  = 1'b1;
+      fxh_request = 2'b11;
+      fxh_write   = 1'b1;
+    end else if (abort) begin
+      fxh_request = 2'b00;
     end else if (state == ST_FXOUT) begin
-      fxh_req[pack_pair[0]] = pack_valid;
-      fxh_we                = 1'b1;
-      fxh_addr[0]           = {pack_pair[2:1], pointer};
-      fxh_addr[1]           = {pack_pair[2:1], pointer};
+      fxh_request[pack_pair[0]] = pack_valid;
+      fxh_write                 = 1'b1;
+      fxh_address[0]            = {pack_pair[2:1], pointer};
+      fxh_address[1]            = {pack_pair[2:1], pointer};
     end else if (upd_window && index <= 8'd126) begin
       for (int i = 0; i < 8; i++) begin
         if (wc == fxh_read_cycle[i]) begin
-          fxh_req[i % 2]  = 1'b1;
-          fxh_addr[i % 2] = {2'(i / 2), fx_slot};
+          fxh_request[i % 2] = 1'b1;
+          fxh_address[i % 2] = {2'(i / 2), fx_slot};
         end
       end
     end
@@ -285,38 +293,42 @@ module seq (
 
   // Taps: zeroing, write-back of the taps updated two windows before, read of the next window's taps
   always_comb begin
-    taps_req         = 1'b0;
-    taps_we          = 1'b0;
-    taps_addr        = count;
-    taps_from_update = 1'b0;
+    taps_request     = 1'b0;
+    taps_write       = 1'b0;
+    taps_address     = count;
+    taps_update_data = 1'b0;
     if (state == ST_INIT) begin
-      taps_req = 1'b1;
-      taps_we  = 1'b1;
+      taps_request = 1'b1;
+      taps_write   = 1'b1;
+    end else if (abort) begin
+      taps_request = 1'b0;
     end else if (upd_window && wc <= 5'd3 && index >= 8'd2) begin
-      taps_req         = 1'b1;
-      taps_we          = 1'b1;
-      taps_addr        = {wc[1:0], 7'(index - 8'd2)};
-      taps_from_update = 1'b1;
+      taps_request     = 1'b1;
+      taps_write       = 1'b1;
+      taps_address     = {wc[1:0], 7'(index - 8'd2)};
+      taps_update_data = 1'b1;
     end else if (upd_window && wc >= upd_len - 5'd4 && index <= 8'd127) begin
-      taps_req  = 1'b1;
-      taps_addr = {2'(wc - (upd_len - 5'd4)), index[6:0]};
+      taps_request = 1'b1;
+      taps_address = {2'(wc - (upd_len - 5'd4)), index[6:0]};
     end
   end
 
   // Secondary path: zeroing, and the next beat's words during HEAD and FX
   always_comb begin
-    spath_req  = 1'b0;
-    spath_we   = 1'b0;
-    spath_addr = count[7:0];
+    spath_request = 1'b0;
+    spath_write   = 1'b0;
+    spath_address = count[7:0];
     if (state == ST_INIT) begin
-      spath_req = ~count[8];
-      spath_we  = 1'b1;
+      spath_request = ~count[8];
+      spath_write   = 1'b1;
+    end else if (abort) begin
+      spath_request = 1'b0;
     end else if (head_window && wc <= 5'd1) begin
-      spath_req  = 1'b1;
-      spath_addr = {wc[0], 7'd0};
+      spath_request = 1'b1;
+      spath_address = {wc[0], 7'd0};
     end else if (fx_window && index <= 8'd126 && (wc == spath_read0 || wc == spath_read1)) begin
-      spath_req  = 1'b1;
-      spath_addr = {wc == spath_read1, 7'(index + 8'd1)};
+      spath_request = 1'b1;
+      spath_address = {wc == spath_read1, 7'(index + 8'd1)};
     end
   end
 
@@ -330,10 +342,10 @@ module seq (
         fxh_tag[1][d] <= 4'b0000;
       end
     end else begin
-      spath_tag[0]  <= {spath_req & ~spath_we, spath_addr[7]};
-      taps_tag[0]   <= {taps_req & ~taps_we, taps_addr[8:7]};
-      fxh_tag[0][0] <= {fxh_req[0] & ~fxh_we, fxh_addr[0][8:7], 1'b0};
-      fxh_tag[1][0] <= {fxh_req[1] & ~fxh_we, fxh_addr[1][8:7], 1'b1};
+      spath_tag[0]  <= {spath_request & ~spath_write, spath_address[7]};
+      taps_tag[0]   <= {taps_request & ~taps_write, taps_address[8:7]};
+      fxh_tag[0][0] <= {fxh_request[0] & ~fxh_write, fxh_address[0][8:7], 1'b0};
+      fxh_tag[1][0] <= {fxh_request[1] & ~fxh_write, fxh_address[1][8:7], 1'b1};
       for (int d = 1; d < 4; d++) begin
         spath_tag[d]  <= spath_tag[d - 1];
         taps_tag[d]   <= taps_tag[d - 1];
@@ -343,23 +355,71 @@ module seq (
     end
   end
 
-  assign spath_load     = {spath_tag[3][1] & spath_tag[3][0], spath_tag[3][1] & ~spath_tag[3][0]};
-  assign taps_load      = taps_tag[3][2];
-  assign taps_load_pair = taps_tag[3][1:0];
-  assign fx_from_pack   = state == ST_FXOUT;
-
   always_comb begin
-    fx_load = 8'h00;
+    fx_destination = 8'h00;
     if (state == ST_FXOUT) begin
-      fx_load[pack_pair] = pack_valid;
+      fx_destination[pack_pair] = pack_valid;
     end else begin
-      fx_load[fxh_tag[0][3][2:0]] = fxh_tag[0][3][3];
-      fx_load[fxh_tag[1][3][2:0]] = fxh_tag[1][3][3];
+      fx_destination[fxh_tag[0][3][2:0]] = fxh_tag[0][3][3];
+      fx_destination[fxh_tag[1][3][2:0]] = fxh_tag[1][3][3];
     end
   end
 
+  // Datapath controls, registered here so that no decode of the state reaches far into the partition.
+  // The pack signals come back from the datapath one cycle late, which the packed word tolerates because
+  // it holds for four cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_load        <= 1'b0;
+      beat_shift       <= 1'b0;
+      init_clear       <= 1'b0;
+      tail_read        <= 1'b0;
+      fx_read          <= 1'b0;
+      fxh_req          <= 2'b00;
+      fxh_we           <= 1'b0;
+      taps_req         <= 1'b0;
+      taps_we          <= 1'b0;
+      taps_from_update <= 1'b0;
+      spath_req        <= 1'b0;
+      spath_we         <= 1'b0;
+      spath_load       <= 2'b00;
+      fx_load          <= 8'h00;
+      fx_from_pack     <= 1'b0;
+      taps_load        <= 1'b0;
+      zeroing          <= 1'b0;
+    end else begin
+      beat_load        <= beat_pop;
+      beat_shift       <= window_start & (state == ST_UPD) & (next_index != 8'd0);
+      init_clear       <= (state == ST_INIT) && (count == 9'd0);
+      tail_read        <= head_window & (wc >= head_len - 5'd2);
+      fx_read          <= (state == ST_FXOUT) && (count >= 9'd2) && (count <= 9'd33);
+      fxh_req          <= fxh_request;
+      fxh_we           <= fxh_write;
+      taps_req         <= taps_request;
+      taps_we          <= taps_write;
+      taps_from_update <= taps_update_data;
+      spath_req        <= spath_request;
+      spath_we         <= spath_write;
+      spath_load       <= {spath_tag[3][1] & spath_tag[3][0], spath_tag[3][1] & ~spath_tag[3][0]};
+      fx_load          <= fx_destination;
+      fx_from_pack     <= state == ST_FXOUT;
+      taps_load        <= taps_tag[3][2];
+      zeroing          <= state == ST_INIT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_speaker   <= wc == head_len - 5'd1;
+    fx_read_index  <= 5'(count - 9'd2);
+    fxh_addr[0]    <= fxh_address[0];
+    fxh_addr[1]    <= fxh_address[1];
+    taps_addr      <= taps_address;
+    spath_addr     <= spath_address;
+    taps_load_pair <= taps_tag[3][1:0];
+  end
+
   // Busy covers work in hand, not the wait for a beat. After each window its last lane results and SRAM
-  // reads take up to six more cycles to land.
+  // reads take up to seven more cycles to land.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= 3'd0;
@@ -370,7 +430,6 @@ module seq (
     end
   end
 
-  assign zeroing   = state == ST_INIT;
   assign busy      = (state == ST_INIT) | (state == ST_BIST) | (state == ST_FXOUT) | in_window | beat_waiting | (settle != 3'd0) | bist_pending;
   assign bist_busy = bist_pending | (state == ST_BIST) | ((state == ST_INIT) & init_after_bist);
   assign collar_start = bist_pending & (state != ST_BIST) & (state != ST_INIT) & ((state != ST_IDLE) | ~coef_active);
