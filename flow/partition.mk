@@ -45,7 +45,7 @@ $(PART_DIR)/abstract.md5: $(PART_DIR)/5_place.md5 $(sort $(PART_SDC_FILES)) $(PA
 	$(part_checksum)
 $(PART_DIR)/image.md5: $(PART_DIR)/5_place.md5 flow/partition_image.tcl FORCE
 	$(part_checksum)
-$(PART_DIR)/check.md5: $(PART_DIR)/5_place.md5 $(PART_SETTINGS) scripts/check_floorplan.py FORCE
+$(PART_DIR)/check.md5: $(PART_DIR)/5_place.md5 $(PART_NETLIST) $(PART_SETTINGS) scripts/check_floorplan.py FORCE
 	$(part_checksum)
 
 # Stages
@@ -69,11 +69,13 @@ $(PART_IMAGE): $(PART_DIR)/image.md5 | $(PART_DIR)/5_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PART_DIR)/5_place.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_init -exit flow/partition_image.tcl
 $(PART_DIR)/check_floorplan.log: $(PART_DIR)/check.md5 | $(PART_DIR)/5_place.odb
-	$(PYTHON) scripts/check_floorplan.py rnc_partition $(PART_DIR)/5_place.def > $@.new 2>&1 || { cat $@.new; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py rnc_partition $(PART_DIR)/5_place.def --netlist $(PART_NETLIST) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@; cat $@
 
 # The check must fail on the bad floorplan in tests/cases, for each of the expected reasons
 part_check_cases:
+	@mkdir -p $(PART_DIR)
 	$(PYTHON) scripts/check_floorplan.py rnc_partition tests/cases/check_floorplan_bad.def \
-	  --settings tests/cases/check_floorplan_bad_settings.tcl > $(PART_DIR)/check_floorplan_bad.log 2>&1; \
+	  --settings tests/cases/check_floorplan_bad_settings.tcl --netlist tests/cases/check_floorplan_bad_netlist.v \
+	  > $(PART_DIR)/check_floorplan_bad.log 2>&1; \
 	  test $$? -eq 1 && grep '^FAIL' $(PART_DIR)/check_floorplan_bad.log | diff tests/cases/check_floorplan_bad.expected -

@@ -11,8 +11,11 @@ import sys
 TARGETS = {
     "rnc_partition": {
         "settings": "flow/rnc_partition.settings.tcl",
-        "utilization_report_pct": 62.0,
-        "utilization_max_pct": 75.0,
+        # standard-cell area of the synthesized netlist over the core less the SRAMs
+        "utilization_target_pct": 62.0,
+        "utilization_tolerance_pct": 2.0,
+        # placed cells, with scan flops, buffers and the clock tree, over the same area
+        "placed_utilization_max_pct": 85.0,
         # pin edge of each SRAM in the level's own frame, found by its wrapper instance
         "sram_pin_edge": {"g_fxh[1].u_fxh": "bottom", "u_spath": "top", "u_taps": "bottom", "g_fxh[0].u_fxh": "top"},
         "sram_master_pattern": r"RM_IHPSG13_1P_\w+",
@@ -158,7 +161,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check(level, def_path, settings_path):
+def check(level, def_path, settings_path, netlist=None):
     targets = TARGETS[level]
     failures = []
     settings = read_settings(settings_path or targets["settings"])
@@ -201,13 +204,20 @@ def check(level, def_path, settings_path):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     sram_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, _, box in srams)
     cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box in cells)
-    utilization = 100.0 * cell_area / (core_area - sram_area)
+    free_area = core_area - sram_area
+    if netlist:
+        synthesized = netlist_area(netlist, macros)
+        utilization = 100.0 * synthesized / free_area
+        target, tolerance = targets["utilization_target_pct"], targets["utilization_tolerance_pct"]
+        print(f"utilization {utilization:.1f}% (synthesized cells {synthesized:.0f} um2 over core {core_area:.0f} "
+              f"less SRAMs {sram_area:.0f} um2; target {target:.0f}%)")
+        if abs(utilization - target) > tolerance:
+            failures.append(f"utilization {utilization:.1f}% is more than {tolerance:.0f} points from {target:.0f}%")
+    placed = 100.0 * cell_area / free_area
     row_density = 100.0 * cell_area / row_area
-    print(f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2 over core {core_area:.0f} less SRAMs "
-          f"{sram_area:.0f} um2; target {targets['utilization_report_pct']:.0f}% at RTL freeze), "
-          f"{row_density:.1f}% of the rows")
-    if utilization > targets["utilization_max_pct"]:
-        failures.append(f"utilization {utilization:.1f}% is above {targets['utilization_max_pct']:.0f}%")
+    print(f"placed utilization {placed:.1f}% (cells {cell_area:.0f} um2), {row_density:.1f}% of the rows")
+    if placed > targets["placed_utilization_max_pct"]:
+        failures.append(f"placed utilization {placed:.1f}% is above {targets['placed_utilization_max_pct']:.0f}%")
     if cell_area > row_area:
         failures.append(f"cells ({cell_area:.0f} um2) do not fit the rows ({row_area:.0f} um2)")
 
@@ -290,14 +300,34 @@ def check(level, def_path, settings_path):
     return failures
 
 
+def netlist_area(path, macros):
+    """Standard-cell area of a Verilog netlist, by the cells' LEF sizes."""
+    if not os.path.isfile(path):
+        raise CheckError(f"netlist {path} not found")
+    with open(path) as handle:
+        text = handle.read()
+    area = 0.0
+    count = 0
+    for master in re.findall(r"^\s*(sg13g2_\w+)\s+\S+\s*\(", text, re.M):
+        macro = macros.get(master)
+        if macro is None:
+            raise CheckError(f"cell {master} of the netlist is in no LEF")
+        area += macro["width"] * macro["height"]
+        count += 1
+    if count == 0:
+        raise CheckError(f"netlist {path} has no standard cells")
+    return area
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan targets of a placed level")
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="settings file, default the level's own")
+    parser.add_argument("--netlist", help="synthesized netlist, for the utilization target")
     args = parser.parse_args()
     try:
-        failures = check(args.level, args.def_file, args.settings)
+        failures = check(args.level, args.def_file, args.settings, args.netlist)
     except CheckError as error:
         print(f"FAIL: {error}")
         return 1
