@@ -712,8 +712,9 @@ Requests that meet
    * - APB access and an APB reset
      - As under `APB reset alone`_.
    * - BIST and traffic
-     - A sample in process is abandoned, frames are ignored, and coefficient accesses wait until
-       BIST and the init that follows it end. Register and PHY register accesses are served.
+     - A sample in process runs to its end with its ERR beat sent at once, frames are ignored, and
+       coefficient accesses wait until BIST and the init that follows it end. Register and PHY
+       register accesses are served.
    * - Init and traffic
      - Frames are ignored and coefficient accesses wait until the init ends.
    * - Frame complete while the previous sample runs

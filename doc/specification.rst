@@ -428,8 +428,10 @@ reloads the coefficients. The init after BIST leaves the registers, the counters
 freeze bits and the divergence counts as they were.
 
 A write of 1 to ``BIST_CTRL.START`` runs a March C- test on all 17 SRAMs at once. If a sample is in
-process, the top stops issuing its beats and waits until all partitions are idle before the test
-starts. That sample is abandoned. BIST and the init that follows it take at most 16,384 core cycles.
+process, its ERR beat goes at once (missing mics as 0, with no frame error counted), the sample
+runs to its end, and any coefficient access already in a partition completes before the test
+starts. The memories come out zeroed, so nothing of that sample's update remains. BIST and the
+init that follows it take at most 16,384 core cycles.
 During that time frames are ignored and coefficient accesses wait. At the end ``BIST_STATUS`` holds
 DONE, FAIL and the fail map, and the BIST done interrupt is set. A start while BIST runs is ignored.
 

@@ -1,7 +1,8 @@
 // Engine initialization and memory BIST.
 // After reset, and again after every BIST run, the history SRAM is written with zero and the
 // engine waits until no partition reports busy; only then are frames taken. A BIST start waits
-// for the sample in process to finish, starts the partitions' collars, runs March C- on the
+// for the sample in process and any coefficient access in flight to finish, starts the
+// partitions' collars, runs March C- on the
 // history SRAM through the macro's BIST port and then waits for the partitions' BIST to end.
 // The partitions raise bist_busy long before the 2,560-cycle March is over, so their busy flags
 // are only read after it.
@@ -13,6 +14,7 @@ module bist_ctrl (
 
   input  logic        start,
   input  logic        sample_idle,
+  input  logic        coef_busy,
   output logic        ready,
   output logic        init_busy,
   output logic        bist_busy,
@@ -141,7 +143,7 @@ module bist_ctrl (
           end
         end
         STATE_READY: begin
-          if (pending & sample_idle) begin
+          if (pending & sample_idle & ~coef_busy) begin
             state           <= STATE_MARCH;
             pending         <= 1'b0;
             part_bist_start <= 1'b1;

@@ -1,6 +1,7 @@
 // Core side of the coefficient and PHY register windows. An access is passed as a one-cycle
 // request to the addressed partition's port or to the PHY register port, and answered when that
-// side acknowledges.
+// side acknowledges. A coefficient access waits while a BIST run is pending, running or
+// followed by its init, so it sees the zeroed memories.
 
 module coef_bridge (
   input  logic         clk,
@@ -12,6 +13,8 @@ module coef_bridge (
   input  logic         acc_write,
   input  logic [15:2]  acc_addr,
   input  logic [31:0]  acc_wdata,
+  input  logic         coef_hold,
+  output logic         coef_busy,
   output logic         acc_done,
   output logic [31:0]  acc_rdata,
 
@@ -35,6 +38,7 @@ module coef_bridge (
   logic       in_phy;
   logic       in_coef;
   logic       wait_coef;
+  logic       coef_queued;
   logic       wait_phy;
   logic [1:0] part;
   logic       coef_answer;
@@ -52,12 +56,14 @@ module coef_bridge (
   assign in_phy  = (acc_addr[15:8] == 8'h10);
   assign in_coef = acc_addr[15];
 
-  assign coef_answer = wait_coef & coef_done[part];
+  assign coef_answer = wait_coef & ~coef_queued & coef_done[part];
+  assign coef_busy   = wait_coef & ~coef_queued;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_coef  <= 1'b0;
-      wait_phy   <= 1'b0;
+      wait_coef   <= 1'b0;
+      coef_queued <= 1'b0;
+      wait_phy    <= 1'b0;
       coef_start <= 4'h0;
       reg_req    <= 1'b0;
       acc_done   <= 1'b0;
@@ -66,8 +72,11 @@ module coef_bridge (
       reg_req    <= 1'b0;
       acc_done   <= coef_answer | (wait_phy & reg_ack);
       if (acc_req & in_coef) begin
-        wait_coef                  <= 1'b1;
-        coef_start[acc_addr[14:13]] <= 1'b1;
+        wait_coef   <= 1'b1;
+        coef_queued <= 1'b1;
+      end else if (coef_queued & ~coef_hold) begin
+        coef_queued      <= 1'b0;
+        coef_start[part] <= 1'b1;
       end else if (coef_answer) begin
         wait_coef <= 1'b0;
       end

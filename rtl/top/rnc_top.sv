@@ -141,6 +141,7 @@ module rnc_top (
   logic         engine_ready;
   logic         init_busy;
   logic         bist_busy;
+  logic         coef_busy;
   logic [20:0]  bist_status;
   logic         bist_done;
   logic         bist_start;
@@ -832,6 +833,8 @@ module rnc_top (
     .acc_write   (acc_write),
     .acc_addr    (acc_addr),
     .acc_wdata   (acc_wdata),
+    .coef_hold   (bist_busy),
+    .coef_busy   (coef_busy),
     .acc_done    (window_done),
     .acc_rdata   (window_rdata),
     .coef_start  (coef_start),
@@ -867,6 +870,7 @@ module rnc_top (
     .scan_en         (scan_en),
     .start           (bist_start),
     .sample_idle     (sample_idle),
+    .coef_busy       (coef_busy),
     .ready           (engine_ready),
     .init_busy       (init_busy),
     .bist_busy       (bist_busy),

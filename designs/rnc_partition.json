@@ -1,0 +1,69 @@
+{
+  "top": "rnc_partition",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/partition/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8,
+      "target_ns": 8
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rnc_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/abus_phy_pkg.sv",
+      "model/rnc_model_pkg.sv",
+      "tb/rnc_tb.sv"
+    ],
+    "instance": "dut.u_part0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=coef_idle",
+      "+test=coef_busy +seed=3",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=diverge +seed=2",
+      "+test=frames +seed=5",
+      "+test=bist",
+      "+test=irq",
+      "+test=regs",
+      "+test=coef_busy +seed=8"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rnc_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rnc_partition.settings.tcl",
+    "sdc": [
+      "constraints/rnc_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst"
+    ]
+  }
+}
