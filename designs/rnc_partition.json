@@ -1,7 +1,11 @@
 {
   "top": "rnc_partition",
   "files": [
-    "rtl/common/*.sv",
+    "rtl/common/cg_wrap.sv",
+    "rtl/common/rst_sync.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sram_512x64.sv",
+    "rtl/common/sync_2ff.sv",
     "rtl/partition/*.sv"
   ],
   "inc": [],
@@ -20,6 +24,7 @@
   "bench": {
     "top": "rnc_tb",
     "files": [
+      "rtl/common/sram_256x32.sv",
       "rtl/top/*.sv",
       "tb/abus_phy_pkg.sv",
       "model/rnc_model_pkg.sv",

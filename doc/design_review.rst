@@ -5,7 +5,8 @@ Design review
 Before design work the plan was reviewed by engineers who had no part in it and saw only the
 requirements and the plan. They worked concrete cases through it and recomputed its budgets, and the
 plan was fixed as below. The first eleven rows come from that review. The last three came from a
-second reading of the fixed plan. Tests marked planned have not run yet.
+second reading of the fixed plan. Tests marked planned have not run yet, and the bench results
+are those of the sign-off's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +24,14 @@ second reading of the fixed plan. Tests marked planned have not run yet.
      - medium
      - Tap 0 is kept in flops that UPD beat 0 refreshes, and any tap written between two samples
        first shows in output *n*\ +1. The interface specification and the model state this rule.
-     - Bench run ``coef_busy`` (planned)
+     - Bench run ``coef_idle`` (a full tap load between two samples) passes at commit 6994546
    * - 2
      - Only the sequencer enabled the SRAM clock gates, while the coefficient port works only when
        the sequencer is idle. All coefficient writes were lost and reads returned stale data.
      - medium
      - Each SRAM wrapper's clock gate is enabled by the sequencer, the coefficient port or the BIST
        collar.
-     - Bench run ``coef_idle`` (planned)
+     - Bench run ``coef_idle`` passes at commit 6994546
    * - 3
      - ``irq`` came from a flop on ``apb_clk`` but has a 4 ns output delay on ``core_clk``. A launch
        at 20 ns and capture at 24 ns leaves no time, and declaring the clocks asynchronous hides the
@@ -38,7 +39,8 @@ second reading of the fixed plan. Tests marked planned have not run yet.
      - medium
      - The pending and enable bits and the ``irq`` flop moved to the core domain, and APB reads and
        clears them over the handshake.
-     - Sign-off timing of ``irq`` in ``func`` (planned), bench run ``irq`` (planned)
+     - Bench run ``irq`` passes at commit 6994546. Sign-off timing of ``irq`` in ``func`` is
+       planned (the early run holds its 4 ns budget)
    * - 4
      - The reset pipeline to the partitions was made of scan flops without bypass. A 0 shifted
        through them reset the partitions during shift, and the partitions entered reset only on a
@@ -46,8 +48,8 @@ second reading of the fixed plan. Tests marked planned have not run yet.
      - high
      - The raw ``core_rst_n`` goes to a reset synchronizer in each level, which bypasses while
        ``scan_mode`` is 1. No other flop sits on a reset path.
-     - Scan shift simulation (planned), crossings check (planned), bench run ``core_reset`` with the
-       clock stopped (planned)
+     - Bench run ``core_reset`` with the clock stopped passes at commit 6994546. Scan shift
+       simulation and crossings check planned
    * - 5
      - Configuration was committed by a toggle, so a reset of one domain left the two sides
        disagreeing depending on whether an odd or even number of commits had gone before. After a
@@ -57,7 +59,7 @@ second reading of the fixed plan. Tests marked planned have not run yet.
      - The registers that the engine uses live in the core domain and are written over the
        handshake. A core reset returns them to their reset values and an APB reset leaves them.
      - Bench runs ``core_reset`` and ``apb_reset``, each after one and after two configuration
-       writes (planned)
+       writes, pass at commit 6994546
    * - 6
      - An APB reset with a core-side access outstanding let the old acknowledge complete the first
        new access, so a read returned the old access's data or a write was acknowledged and lost.
@@ -65,14 +67,14 @@ second reading of the fixed plan. Tests marked planned have not run yet.
      - Each request carries a one-bit tag that the acknowledge echoes, and a mismatched
        acknowledge is dropped. The interface specification gives the outcome of an access cut by a
        reset.
-     - Bench run ``apb_reset`` (planned)
+     - Bench run ``apb_reset`` passes at commit 6994546
    * - 7
      - Overrun was detected in the partitions, which cannot see it behind the in-order broadcast,
        and an early frame overwrote x(n-127) while the FX stream still needed it.
      - medium
      - The top detects an overrun and drops the frame without writing the history or issuing HEAD,
        repeats the previous speaker samples and flags it.
-     - Bench run ``frames`` (planned)
+     - Bench run ``frames`` passes at commit 6994546
    * - 8
      - The read buses of ``fxh1`` and ``spath`` had to cross a strip north-south, but Metal1 to
        Metal4 are blocked over the strips, Metal5 runs east-west and TopMetal1 lies above the signal
@@ -81,15 +83,15 @@ second reading of the fixed plan. Tests marked planned have not run yet.
      - high
      - Each SRAM's pin edge faces a cell band, north-south traffic uses the port column, and read
        data is registered next to the SRAM pins.
-     - Partition placement and global route without overflow, SRAM read path timing at the slow
-       corner (planned)
+     - Partition placement (run r06): the SRAM read paths have +0.67 ns at the slow corner. Global
+       route still overflows by 1,420 tracks beside the taps and secondary-path strips (open)
    * - 9
      - In a 460 um spine the 416.64 um history SRAM left 43 um, about 180 tracks, for more than
        180 north-south signals of the top.
      - high
      - The spine is 500 um wide and ``ref_hist`` sits south of the partitions' pin groups with its
        pins north, so only the PHY's signals pass it. The 256x32 SRAM is kept.
-     - Top placement and global route without overflow in the spine (planned)
+     - Top placement and global route (run r06): 6 tracks over on 6 edges, none short of tracks
    * - 10
      - The top's power straps ran against their layers' directions (TopMetal1 is vertical,
        TopMetal2 horizontal), and north-south TopMetal2 ran parallel to the partitions' TopMetal1
@@ -97,14 +99,15 @@ second reading of the fixed plan. Tests marked planned have not run yet.
      - medium
      - TopMetal2 runs east-west over the whole die and TopMetal1 north-south in the spine. The
        partitions keep north-south TopMetal1 supply pins, which each TopMetal2 strap crosses.
-     - Grid check and static IR drop at each level (planned)
+     - Grid check and static IR drop at each level (planned, needs the routed levels)
    * - 11
      - The port column plus the 784.48 um strips left no room for SRAM halos in the partition's
        width, and the 62% figure left out the halos and pin channels.
      - low
      - The outline is re-derived at RTL freeze with the halos and channels. The first estimate is
        1,200 x 1,105 um.
-     - Utilization script at RTL freeze (planned)
+     - Floorplan check (run r06): 62.9% of the synthesized cells at ``LANES`` = 4. The check at
+       RTL freeze is planned
    * - 12
      - The ERR beat was not tied to the arrival of the frame's microphone samples. With the
        microphones late in the frame, the update used error samples from the previous frame, and a
@@ -112,15 +115,15 @@ second reading of the fixed plan. Tests marked planned have not run yet.
      - high
      - ERR waits for the frame's four error samples. Any still missing at the next frame start is
        sent as 0 and counted as a frame error, and dropped frames never change ``err_regs``.
-     - Bench run ``frames``, with the microphones spread over the frame and a lost microphone word
-       (planned)
+     - Bench run ``frames``, with the microphones spread over the frame and a lost microphone word,
+       passes at commit 6994546
    * - 13
      - The histories and coefficients in the SRAMs had no defined state after a reset or a BIST run,
        so the first outputs used stale history and taps, or the March patterns as taps.
      - medium
      - After each core reset and each BIST run every SRAM is zeroed before frames or coefficient
        accesses are accepted, and software then reloads the coefficients.
-     - Bench runs ``bist`` and ``core_reset`` (planned)
+     - Bench runs ``bist`` and ``core_reset`` pass at commit 6994546
    * - 14
      - An APB reset returns the APB side's tag to its reset value, so a stale acknowledge from an
        access outstanding at the reset can carry the same one-bit tag as the first new request and
@@ -128,4 +131,4 @@ second reading of the fixed plan. Tests marked planned have not run yet.
      - medium
      - After an APB reset the APB side holds its request low and stalls new core-side accesses
        until the core side reports its handshake idle.
-     - Bench run ``apb_reset`` (planned)
+     - Bench run ``apb_reset`` passes at commit 6994546
