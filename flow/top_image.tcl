@@ -13,5 +13,5 @@ read_def $::env(IMAGE_DEF)
 gui::set_display_controls "Layers/*" visible false
 set die [[ord::get_db_block] getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -width 1450 $::env(IMAGE_FILE)
+  -width 800 $::env(IMAGE_FILE)
 exit

@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in the first
+column. WNS and TNS are setup figures at the slow corner (placement: ideal clocks). Hold
+is not judged before the clock tree. DRC counts are those of the router, and no run has
+reached detailed routing yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow (tracks)
+     - DRC
+     - Area
+   * - r01_first_synthesis
+     - before a807e00
+     - rnc_partition
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 709,458 um2 cells
+   * - r02_lanes
+     - a807e00
+     - rnc_partition
+     - synthesis, LANES 2 to 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 412,223 to 657,527 um2 cells
+   * - r03_partition_place_lanes5
+     - a807e00
+     - rnc_partition
+     - placement
+     - +0.015 (-1.91 global route)
+     - 0 (-28.2)
+     - n/a
+     - 9,610
+     - n/a
+     - 1.88 mm2
+   * - r04_top_place_lanes5
+     - a807e00
+     - rnc_top
+     - placement
+     - -0.19
+     - -1.21
+     - n/a
+     - 2 edges
+     - n/a
+     - 12.90 mm2
+   * - r05_place_lanes4
+     - b9fd2b3
+     - rnc_partition
+     - placement
+     - -0.843 (-2.853 global route)
+     - -0.843 (-74.68)
+     - n/a
+     - 6,848
+     - n/a
+     - 1.415 mm2
+   * - r05_place_lanes4
+     - b9fd2b3
+     - rnc_top
+     - placement
+     - +0.33
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 6.897 mm2
+   * - r06_place_timing_fix
+     - 2ab091a
+     - rnc_partition
+     - placement
+     - +0.669 (+0.670 global route)
+     - 0
+     - n/a
+     - 1,420
+     - n/a
+     - 1.415 mm2
+   * - r06_place_timing_fix
+     - 2ab091a
+     - rnc_top
+     - placement
+     - +0.76 (+0.84 global route)
+     - 0
+     - n/a
+     - 6
+     - n/a
+     - 6.897 mm2
