@@ -71,3 +71,22 @@ build/%/equiv/verdict.txt: build/%/synth.v
 .PHONY: equiv_partition equiv_top
 equiv_partition: build/rnc_partition/equiv/verdict.txt
 equiv_top: build/rnc_top/equiv/verdict.txt
+
+# The testbench in the four-state simulator, one run; the sign-off runs it in Verilator
+KIT_SRAM_MODELS = $(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/, RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
+KIT_CELL_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_PACKAGES = tb/abus_phy_pkg.sv model/rnc_model_pkg.sv
+FOUR_STATE_RUN ?= +test=irq
+FOUR_STATE_SEED ?= 1
+
+.PHONY: sim-four-state
+sim-four-state:
+	@mkdir -p build/four_state
+	printf '%s\n' -DFUNCTIONAL $(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) $(BENCH_PACKAGES) views/abus_phy.sv \
+	  $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+	  tb/rnc_tb.sv > build/four_state/files.f
+	$(POPPY) sim -f build/four_state/files.f --top rnc_tb --seed $(FOUR_STATE_SEED) \
+	  $(FOUR_STATE_RUN) +period_ns=8 > build/four_state/run.log 2>&1; status=$$?; \
+	  tail -5 build/four_state/run.log; test $$status -eq 0 && grep -q '^BENCH PASS' build/four_state/run.log \
+	  && ! grep -q 'BENCH FAIL' build/four_state/run.log
