@@ -17,7 +17,7 @@ build/rnc_partition/synth.v: $(SYNTH_PARTITION)
 	@mkdir -p $(@D)
 	$(SYNTH) rnc_partition > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
-build/rnc_top/synth.v: $(SYNTH_TOP) $(wildcard build/rnc_partition/rnc_partition_slow.lib)
+build/rnc_top/synth.v: $(SYNTH_TOP) build/rnc_partition/rnc_partition_slow.lib
 	@mkdir -p $(@D)
 	$(SYNTH) rnc_top > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
