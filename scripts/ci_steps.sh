@@ -25,9 +25,8 @@ step() {
 step "partition function checks" make function-partition
 step "top function checks" make function-top
 step "bench in the four-state simulator" make sim-four-state
-step "synthesis" make synth
-step "partition placement" make part_place part_abstract part_image
-step "top placement" make top_place top_image
+step "partition synthesis and placement" make synth_partition part_place part_abstract part_image
+step "top synthesis and placement" make synth_top top_place top_image
 step "floorplan checks" make check
 step "partition early sign-off" make early-partition
 step "top early sign-off" make early-top
