@@ -44,7 +44,7 @@ Levels and names
    * - PHY macro
      - ``abus_phy``, instance ``u_phy``
    * - Sizing parameter
-     - ``LANES``, a parameter of ``rnc_partition``, range 2 to 6, planned 5, the same in all
+     - ``LANES``, a parameter of ``rnc_partition``, range 2 to 6, set to 4, the same in all
        four partitions
    * - Partition SRAMs
      - ``u_fxh0``, ``u_fxh1``, ``u_taps`` (``RM_IHPSG13_1P_512x64_c2_bm_bist``), ``u_spath``
@@ -243,7 +243,9 @@ Because the lanes carry all 10,240 operations, a sample takes 10,240 / ``LANES``
 pipeline fill and beat overheads, which are planned below 150 cycles. At five lanes that is 2,048 +
 150, about 2,200 cycles or 7% of the frame. The wait for the ERR beat is not part of this figure.
 ``LANES`` is set after the first synthesis to bring each partition nearest 26,000 cells. Even at two
-lanes a sample takes about 5,270 cycles, well inside the frame.
+lanes a sample takes about 5,270 cycles, well inside the frame. Four lanes give 27,794 cells, the
+nearest of the range, so ``LANES`` is 4. A sample then takes 10,240 / 4 + about 100 cycles, and the
+bench's workload measures 2,653 (8.5% of the frame).
 
 Number formats and arithmetic
 =============================
@@ -441,7 +443,9 @@ Latency
 The anti-noise latency is counted in core cycles at the PHY, from the receive word that completes a
 frame's references to the transmit word of speaker 0 of the same sample. It must be at most 290
 cycles without coefficient-port contention. The planned path takes about 23 cycles, independent of
-``LANES``, because only the HEAD beat lies on it.
+``LANES``, because only the HEAD beat lies on it. The RTL takes 28 cycles, as the bench's workload
+measures, because the partition registers every control leaving its sequencer and needs 14 cycles
+from its HEAD input to its sums.
 
 .. list-table::
    :header-rows: 1
@@ -471,10 +475,12 @@ returned their sums.
 Floorplan
 =========
 
-The die is 2,900 x 2,230 um (1.30:1), which is 6.47 mm2 against the SoC's 7 mm2 cap. Coordinates
+The plan's first estimate was a die of 2,900 x 2,230 um with 1,200 x 1,105 um partitions. At
+``LANES`` = 4 the partition outline follows from its synthesized cell area (below), and the die is
+2,994.24 x 2,303.28 um (1.30:1), which is 6.90 mm2 against the SoC's 7 mm2 cap. Coordinates
 below are in um from the south-west corner. The four partitions sit in the corners with their pin
-edges towards a 500 um spine in the middle, and a 20 um channel runs between the north and south
-rows, within the 40 um allowed for a plain channel. The top routes signals only in the spine and
+edges towards a 515.52 um spine in the middle, and a 20.16 um channel runs between the north and
+south rows, within the 40 um allowed for a plain channel. The top routes signals only in the spine and
 the channels, because the partitions use Metal1 to Metal5.
 
 .. code-block:: text
@@ -502,31 +508,34 @@ the channels, because the partitions use Metal1 to Metal5.
      - Pin edge
    * - ``u_part0``
      - FN
-     - 0 to 1,200, 1,125 to 2,230
+     - 0 to 1,239.36, 1,161.72 to 2,303.28
      - east, south end
    * - ``u_part1``
      - N
-     - 1,700 to 2,900, 1,125 to 2,230
+     - 1,754.88 to 2,994.24, 1,161.72 to 2,303.28
      - west, south end
    * - ``u_part2``
      - S
-     - 0 to 1,200, 0 to 1,105
+     - 0 to 1,239.36, 0 to 1,141.56
      - east, north end
    * - ``u_part3``
      - FS
-     - 1,700 to 2,900, 0 to 1,105
+     - 1,754.88 to 2,994.24, 0 to 1,141.56
      - west, north end
    * - ``u_phy``
      - N
-     - 1,250 to 1,650, 0 to 500
+     - 1,296.96 to 1,696.96, 0 to 500
      - north (line pins south, on the outline)
 
-The partition size, 1,200 x 1,105 um, is a first estimate. It is re-derived at RTL freeze from 62%
-utilization (standard-cell area over the core area less the SRAM area) with the SRAM halos and pin
-channels included, and the die follows from it.
+The partition outline, 1,239.36 x 1,141.56 um, follows from 62% utilization, counted as the
+synthesized netlist's standard-cell area (524,900 um2 at ``LANES`` = 4) over the core area less the
+SRAM outlines, with the SRAM halos and pin channels inside that free area. Its width is the strips,
+their 5 um side halo and a 440 um port column, which keeps the 1.3:1 die's spine above 500 um
+under the 7 mm2 cap. Scan flops, the clock tree and repair buffers come on top of the 62%, so the
+placed rows run at about 80%. The outline is frozen at RTL freeze.
 
 Each partition's pins sit on its inner edge within 400 um of the die's horizontal centre line
-(y = 1,115). This way all four pin groups meet the broadcast hub in the middle of the spine. In the
+(y = 1,151.64). This way all four pin groups meet the broadcast hub in the middle of the spine. In the
 partition's frame (orientation N) that is the west edge up to 390 um from the south edge.
 
 Spine and PHY
@@ -728,21 +737,21 @@ Sizes and margins
      - 0.049
      - 416.64 x 118.78 um
    * - Partition
-     - 1.326
-     - 1,200 x 1,105 um, of which 0.544 SRAM
+     - 1.415
+     - 1,239.36 x 1,141.56 um, of which 0.544 SRAM
    * - Spine
-     - 1.115
-     - 500 x 2,230 um, of which 0.236 PHY and halo and 0.049 SRAM
+     - 1.187
+     - 515.52 x 2,303.28 um, of which 0.236 PHY and halo and 0.049 SRAM
    * - Channels
-     - 0.048
-     - 2 x 1,200 x 20 um
+     - 0.050
+     - 2 x 1,239.36 x 20.16 um
    * - Die
-     - 6.467
+     - 6.897
      - 4 partitions, spine and channels
 
-At that utilization a partition's free area of 1.326 - 0.544 = 0.782 mm2 holds 0.485 mm2 of cells,
-about 18.7 um2 for each of 26,000 cells. The SRAM halos and pin channels come out of that free area,
-and the outline grows a little when it is re-derived. Inside a partition the strips are 784.48 um
+In the plan's estimate a partition's free area of 1.326 - 0.544 = 0.782 mm2 held 0.485 mm2 of
+cells, about 18.7 um2 for each of 26,000 cells. At ``LANES`` = 4 the synthesized partition has
+27,794 cells in 0.525 mm2, about 18.9 um2 each, so the free area is 1.415 - 0.544 = 0.851 mm2. Inside a partition the strips are 784.48 um
 wide and stack 692.80 um high, which leaves a port column of 415.52 um and 412.20 um of height for
 the two bands and the halos. The spine's free area of 0.830 mm2 takes the top's 20,000 cells at
 about 45%.
