@@ -237,8 +237,8 @@ module out_stage (
 
       div_event <= freeze_now;
 
-      // A clear meeting a pipeline update of the same speaker still clears FREEZE, but the count
-      // keeps the update
+      // A clear in the cycle of a new divergence event of that speaker leaves FREEZE set, and a
+      // clear meeting any update of the speaker's count leaves the count as updated
       for (int j = 0; j < 8; j++) begin
         if (p4_valid & ~p4_repeat & (p4_speaker == j[2:0])) begin
           last_sample[j] <= saturated;
