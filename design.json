@@ -51,7 +51,7 @@
       "+test=bist",
       "+test=irq",
       "+test=regs",
-      "+test=coef_busy +seed=8"
+      "+test=history"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,7 @@
       "+test=bist",
       "+test=irq",
       "+test=regs",
-      "+test=coef_busy +seed=8"
+      "+test=history"
     ]
   },
   "spec": "doc/specification.rst",

@@ -901,6 +901,35 @@ module rnc_tb;
       finish_checks();
     endtask
 
+    // More accepted samples than the 32 slots below bit 5 of the history pointer, with taps and
+    // secondary-path words far enough back that every slot of the history is read
+    task run_history();
+      int part;
+      start_up();
+      configure(15'h00C0, 5'd9, 1'b1);
+      load_sparse(2, 26);
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 2; s++) begin
+          for (int n = 0; n < 3; n++) begin
+            coef_write(p, tap_address(s, random_below(4), 20 + random_below(108)), random_signed(26));
+            coef_write(p, spath_address(s, 30 + random_below(98), random_below(2)), {random_signed(15), random_signed(15)});
+          end
+        end
+      end
+      for (int f = 0; f < 36; f++) begin
+        quick_frame();
+        if (f % 12 == 11) begin
+          check_reg(ADDR_FRAMES);
+        end
+      end
+      wait_idle();
+      for (int n = 0; n < 4; n++) begin
+        part = random_below(4);
+        check_coef(part, tap_address(random_below(2), random_below(4), random_below(128)));
+      end
+      finish_checks();
+    endtask
+
     task check_defaults();
       check_reg(ADDR_ID);
       check_reg(ADDR_CTRL);
@@ -1762,6 +1791,7 @@ module rnc_tb;
       "bist":       procedures.run_bist();
       "irq":        procedures.run_irq();
       "regs":       procedures.run_regs();
+      "history":    procedures.run_history();
       default:      procedures.fail($sformatf("unknown test %s", test_name));
     endcase
     procedures.finish_run();
