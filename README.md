@@ -45,8 +45,10 @@ checks on both levels, the flow through placement, the sign-off's early constrai
 both placed levels and the floorplan checks.
 
 Open: the mutant checks, which catch 25 of 30 mutants at the top and 24 of 30 at the partition
-level against a bar of 26 (commit 6994546); clock trees, routing, GDS, the full sign-off run,
-flat timing across the levels, scan stitching and its shift simulation, coverage and RTL freeze.
+level against a bar of 26 (commit 850c381). Reading each survivor against the RTL found none that
+changes a port with a fault-free SRAM model (signoff/pending says why for each kind), but that is
+not proved. Also open: clock trees, routing, GDS, the full sign-off run, flat timing across the
+levels, scan stitching and its shift simulation, coverage and RTL freeze.
 The partition's placement still overflows global routing by 1,420 tracks beside its
 back-to-back SRAM strips. The items that fail now are listed with their figures in
 [signoff/pending](signoff/pending). The design is not signed off.
