@@ -99,3 +99,23 @@ reached detailed routing yet.
      - 6
      - n/a
      - 6.897 mm2
+   * - r07_mutants
+     - 850c381
+     - rnc_top
+     - bench and mutants, 25 of 30 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r07_mutants
+     - 850c381
+     - rnc_partition
+     - bench and mutants, 24 of 30 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
