@@ -91,7 +91,7 @@ are those of the sign-off's bench check.
      - high
      - The spine is 500 um wide and ``ref_hist`` sits south of the partitions' pin groups with its
        pins north, so only the PHY's signals pass it. The 256x32 SRAM is kept.
-     - Top placement and global route (run r06): 6 tracks over on 6 edges, none short of tracks
+     - Top placement and global route (run r06): 4 tracks over on 4 edges, none short of tracks
    * - 10
      - The top's power straps ran against their layers' directions (TopMetal1 is vertical,
        TopMetal2 horizontal), and north-south TopMetal2 ran parallel to the partitions' TopMetal1

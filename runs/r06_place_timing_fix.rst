@@ -17,7 +17,7 @@ commit 0e49f5f give the scan enable the shift budget.
    * - Cells (registers), synthesized
      - 27,794 (6,506)
      - 27,598 (6,712)
-     - 14,058 (3,279)
+     - 14,025 (3,280)
    * - Utilization, synthesized and placed
      - 61.7%, 75.8%
      - 62.9%, 76.9%
@@ -25,20 +25,24 @@ commit 0e49f5f give the scan enable the shift budget.
    * - Placed WNS, TNS (slow corner)
      - -0.843, -0.843 ns
      - +0.669, 0 ns
-     - +0.50 ns with the layout constraints, +0.76 ns functional
+     - +0.20 ns with the layout constraints and functional
    * - WNS, TNS on global routes
      - -2.853, -74.68 ns
      - +0.670, 0 ns
-     - +0.84 ns functional
+     - +0.65 ns functional
    * - Global-route overflow
      - 6,848 tracks, 830 edges short
      - 1,420 tracks on 1,098 edges, 231 short
-     - 6 tracks on 6 edges, none short
+     - 4 tracks on 4 edges, none short
 
 The partition's worst path is now each SRAM's output to its read-data register (+0.67 ns),
-set by the 512x64's clock-to-output, and the top's PHY interface has +1.90 ns on the
-receive side, +1.12 ns on the PHY's inputs and +1.92 ns on the register port, all with
-ideal clocks at placement. The partition's remaining overflow sits beside the back-to-back
+set by the 512x64's clock-to-output. The top's worst paths run from its reset synchronizer
+across the spine to the output stage and to the PHY's rst_n (+0.20 ns), and its PHY
+interface has +1.90 ns on the receive side, +1.74 ns on the transmit side and +1.91 ns on
+the register port, all with ideal clocks at placement. The top's figures are those of a
+clean build at commit b8d793a, where the top is synthesized against the partition's new
+timing view; an earlier build that had synthesized the top against the view of r05 read
++0.76 ns. The partition's remaining overflow sits beside the back-to-back
 taps and secondary-path strips and must be cleared before detailed routing.
 
 Both levels meet the placement target of the trial netlist (WNS no worse than -0.4 ns).

@@ -90,13 +90,13 @@ reached detailed routing yet.
      - n/a
      - 1.415 mm2
    * - r06_place_timing_fix
-     - 2ab091a
+     - b8d793a
      - rnc_top
      - placement
-     - +0.76 (+0.84 global route)
+     - +0.20 (+0.65 global route)
      - 0
      - n/a
-     - 6
+     - 4
      - n/a
      - 6.897 mm2
    * - r07_mutants

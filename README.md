@@ -14,7 +14,7 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 The top level after placement: the four partitions (N, FN, S, FS) round the spine, the PHY at
 the south edge with its halo and the receive and transmit fence, and the history SRAM north of
-it (run r06, commit 2ab091a).
+it (run r06, commit b8d793a).
 
 ## Targets and results
 
@@ -24,14 +24,14 @@ ideal clocks, at the slow corner with 5% derates and 0.24 ns setup uncertainty.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 8 ns, placed WNS no worse than -0.4 ns | +0.669 ns placed, +0.670 ns on global routes | r06, 2ab091a |
-| Core clock, top | 8 ns, placed WNS no worse than -0.4 ns | +0.76 ns placed, +0.84 ns on global routes | r06, 2ab091a |
-| PHY interface at placement | met at both corners in flat timing | +1.90 ns receive, +1.12 ns PHY inputs, +1.92 ns register port (slow, placement) | r06, 2ab091a |
+| Core clock, top | 8 ns, placed WNS no worse than -0.4 ns | +0.20 ns placed, +0.65 ns on global routes | r06, b8d793a |
+| PHY interface at placement | met at both corners in flat timing | +1.90 ns receive, +1.74 ns transmit, +1.91 ns register port, +0.20 ns reset to the PHY (slow, placement) | r06, b8d793a |
 | Anti-noise latency | at most 290 cycles | 28 cycles | sign-off bench check, workload run, 6994546 |
 | Cycles a sample | at most 31,250 | 2,653 | sign-off bench check, workload run, 6994546 |
-| Die | 1.3:1, at most 7 mm2 | 2,994.24 x 2,303.28 um, 6.897 mm2, 1.300:1 | r06, 2ab091a |
+| Die | 1.3:1, at most 7 mm2 | 2,994.24 x 2,303.28 um, 6.897 mm2, 1.300:1 | r06, b8d793a |
 | Partition utilization | 62% at RTL freeze | 62.9% of the synthesized netlist (76.9% placed) | r06, 2ab091a |
-| Channels between partitions | at most 40 um | 20.16 um | r06, 2ab091a |
-| PHY keep-out | no cell in its 25 um halo | none (floorplan check) | r06, 2ab091a |
+| Channels between partitions | at most 40 um | 20.16 um | r06, b8d793a |
+| PHY keep-out | no cell in its 25 um halo | none (floorplan check) | r06, b8d793a |
 | Partition cells | about 26,000 | 27,598 (26,757 without buffers at commit a807e00) | r02, r06 |
 | Static IR drop | 1.5% a level, 2% at the PHY pins | not measured yet | |
 | Setup and hold with extracted parasitics, both corners | no violation | not run yet | |
