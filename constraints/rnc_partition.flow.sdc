@@ -16,10 +16,9 @@ source [file join $sdc_dir rnc_partition.drivers.sdc]
 source /opt/signoff/sdc.tcl
 source [file join $sdc_dir rnc_partition.ports.sdc]
 
-# The scan enable is left free and timed as a port, so that repair sees the shift paths and
-# buffers it. It only changes in shift and capture at 25 MHz, so its tree gets 16 ns, written
-# as an arrival 8 ns ahead of the 8 ns edge. The sign-off modes hold it by case analysis.
-set_input_delay {*}$outside -max -8.0 [get_ports scan_en]
+# The scan enable is left free and timed as a port with the partition's port budget, so that
+# repair sees the shift paths and builds its tree. The sign-off modes hold it by case analysis.
+set_input_delay {*}$outside -max $port_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 source [file join $sdc_dir rnc_partition.resets.sdc]

@@ -17,11 +17,17 @@ PART_IMAGE := doc/images/rnc_partition_placed.png
 
 PART_ENV = RESULTS_DIR=$(PART_DIR) PART_NETLIST=$(PART_NETLIST) PART_SDC=$(PART_SDC) PART_VIEWS_SDC=$(PART_VIEWS_SDC)
 
-.PHONY: part_floorplan part_pdn part_scan part_place part_abstract part_image part_check part_check_cases FORCE
+PART_ABSTRACT_SOURCE ?= final
+
+.PHONY: part_floorplan part_pdn part_scan part_place part_cts part_grt part_route part_final part_abstract part_image part_check part_check_cases FORCE
 part_floorplan: $(PART_DIR)/2_floorplan.odb
 part_pdn: $(PART_DIR)/3_pdn.odb
 part_scan: $(PART_DIR)/4_scan.odb
 part_place: $(PART_DIR)/5_place.odb
+part_cts: $(PART_DIR)/6_cts.odb
+part_grt: $(PART_DIR)/7_grt.odb
+part_route: $(PART_DIR)/8_route.odb
+part_final: $(PART_DIR)/final.gds
 part_abstract: $(PART_DIR)/rnc_partition.lef $(foreach corner,slow typ fast,$(PART_DIR)/rnc_partition_$(corner).lib)
 part_image: $(PART_IMAGE)
 part_check: $(PART_DIR)/check_floorplan.log
@@ -39,9 +45,17 @@ $(PART_DIR)/3_pdn.md5: $(PART_DIR)/2_floorplan.md5 $(PART_SETTINGS) flow/partiti
 	$(part_checksum)
 $(PART_DIR)/4_scan.md5: $(PART_DIR)/3_pdn.md5 $(PART_SETTINGS) flow/partition_scan.tcl FORCE
 	$(part_checksum)
-$(PART_DIR)/5_place.md5: $(PART_DIR)/4_scan.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_place.tcl FORCE
+$(PART_DIR)/5_place.md5: $(PART_DIR)/4_scan.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_place.tcl flow/scan_stitch.tcl FORCE
 	$(part_checksum)
-$(PART_DIR)/abstract.md5: $(PART_DIR)/5_place.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_abstract.tcl FORCE
+$(PART_DIR)/6_cts.md5: $(PART_DIR)/5_place.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_cts.tcl FORCE
+	$(part_checksum)
+$(PART_DIR)/7_grt.md5: $(PART_DIR)/6_cts.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_grt.tcl FORCE
+	$(part_checksum)
+$(PART_DIR)/8_route.md5: $(PART_DIR)/7_grt.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_route.tcl FORCE
+	$(part_checksum)
+$(PART_DIR)/final.md5: $(PART_DIR)/8_route.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_final.tcl FORCE
+	$(part_checksum)
+$(PART_DIR)/abstract.md5: $(PART_DIR)/$(PART_ABSTRACT_SOURCE).md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_abstract.tcl FORCE
 	$(part_checksum)
 $(PART_DIR)/image.md5: $(PART_DIR)/5_place.md5 flow/partition_image.tcl FORCE
 	$(part_checksum)
@@ -58,10 +72,21 @@ $(PART_DIR)/4_scan.odb: $(PART_DIR)/4_scan.md5 | $(PART_DIR)/3_pdn.odb
 $(PART_DIR)/5_place.odb: $(PART_DIR)/5_place.md5 | $(PART_DIR)/4_scan.odb
 	$(PART_ENV) $(PNR) flow/partition_place.tcl > $(PART_DIR)/5_place.log 2>&1 || { tail -30 $(PART_DIR)/5_place.log; exit 1; }
 
-$(PART_DIR)/rnc_partition.lef: $(PART_DIR)/abstract.md5 | $(PART_DIR)/5_place.odb
-	$(PART_ENV) ABSTRACT_VIEW=lef $(PNR) flow/partition_abstract.tcl > $(PART_DIR)/abstract_lef.log 2>&1 || { tail -30 $(PART_DIR)/abstract_lef.log; exit 1; }
-$(PART_DIR)/rnc_partition_%.lib: $(PART_DIR)/abstract.md5 | $(PART_DIR)/5_place.odb
-	$(PART_ENV) ABSTRACT_VIEW=$* $(PNR) flow/partition_abstract.tcl > $(PART_DIR)/abstract_$*.log 2>&1 || { tail -30 $(PART_DIR)/abstract_$*.log; exit 1; }
+$(PART_DIR)/6_cts.odb: $(PART_DIR)/6_cts.md5 | $(PART_DIR)/5_place.odb
+	$(PART_ENV) $(PNR) flow/partition_cts.tcl > $(PART_DIR)/6_cts.log 2>&1 || { tail -30 $(PART_DIR)/6_cts.log; exit 1; }
+$(PART_DIR)/7_grt.odb: $(PART_DIR)/7_grt.md5 | $(PART_DIR)/6_cts.odb
+	$(PART_ENV) $(PNR) flow/partition_grt.tcl > $(PART_DIR)/7_grt.log 2>&1 || { tail -30 $(PART_DIR)/7_grt.log; exit 1; }
+$(PART_DIR)/8_route.odb: $(PART_DIR)/8_route.md5 | $(PART_DIR)/7_grt.odb
+	$(PART_ENV) $(PNR) flow/partition_route.tcl > $(PART_DIR)/8_route.log 2>&1 || { tail -30 $(PART_DIR)/8_route.log; exit 1; }
+$(PART_DIR)/final.gds: $(PART_DIR)/final.md5 | $(PART_DIR)/8_route.odb
+	$(PART_ENV) $(PNR) flow/partition_final.tcl > $(PART_DIR)/final.log 2>&1 || { tail -30 $(PART_DIR)/final.log; exit 1; }
+
+# Abstract views, from the final database unless PART_ABSTRACT_SOURCE names an earlier stage
+PART_ABSTRACT_DB = $(if $(filter final,$(PART_ABSTRACT_SOURCE)),$(PART_DIR)/final.gds,$(PART_DIR)/$(PART_ABSTRACT_SOURCE).odb)
+$(PART_DIR)/rnc_partition.lef: $(PART_DIR)/abstract.md5 | $(PART_ABSTRACT_DB)
+	$(PART_ENV) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) ABSTRACT_VIEW=lef $(PNR) flow/partition_abstract.tcl > $(PART_DIR)/abstract_lef.log 2>&1 || { tail -30 $(PART_DIR)/abstract_lef.log; exit 1; }
+$(PART_DIR)/rnc_partition_%.lib: $(PART_DIR)/abstract.md5 | $(PART_ABSTRACT_DB)
+	$(PART_ENV) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) ABSTRACT_VIEW=$* $(PNR) flow/partition_abstract.tcl > $(PART_DIR)/abstract_$*.log 2>&1 || { tail -30 $(PART_DIR)/abstract_$*.log; exit 1; }
 
 # Picture and floorplan check
 $(PART_IMAGE): $(PART_DIR)/image.md5 | $(PART_DIR)/5_place.odb

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] rnc_partition.settings.tcl]
 set_thread_count $thread_count
 
 set view $::env(ABSTRACT_VIEW)
+set abstract_source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "final"}]
 if {$view ne "lef" && $view ni $corners} {
   error "ABSTRACT_VIEW must be lef or one of $corners, not $view"
 }
@@ -17,7 +18,7 @@ foreach lef $cell_lefs {
 # Signals use Metal1 to Metal5 everywhere inside, so those layers are closed whole
 # and only the pins and the TopMetal1 supply stripes stay open to the level above.
 if {$view eq "lef"} {
-  read_db $results_dir/5_place.odb
+  read_db $results_dir/$abstract_source.odb
   write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
   exit
 }
@@ -29,8 +30,13 @@ if {$view eq "lef"} {
 foreach lib [dict get $liberty $view] {
   read_liberty $lib
 }
-read_db $results_dir/5_place.odb
+read_db $results_dir/$abstract_source.odb
+set ::clock_tree_built [expr {$abstract_source ne "5_place"}]
 read_sdc $views_sdc_file
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$abstract_source eq "final"} {
+  read_spef $results_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$view $results_dir/${design}_$view.lib

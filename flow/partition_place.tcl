@@ -23,6 +23,32 @@ foreach {layer adjustment} $route_adjustments {
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Scan chains
+# One serpentine through all flops from the south, cut in equal halves
+source [file join [file dirname [info script]] scan_stitch.tcl]
+set block [ord::get_db_block]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
+    lappend scan_flops $inst
+  }
+}
+set ordered [scan_serpentine $scan_flops $scan_stripe_height 0]
+set chain_length [expr {([llength $ordered] + $scan_chain_count - 1) / $scan_chain_count}]
+set chains {}
+set buffer_master [[ord::get_db] findMaster $scan_buffer]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set flops [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set flops [scan_safe_end $flops $scan_first_stages]
+  set entry [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set last [scan_link $flops $entry]
+  scan_drive $block [[$block findBTerm "scan_out\[$chain\]"] getNet] $last $buffer_master "scan_out_buffer_$chain"
+  lappend chains $chain $flops
+  puts "SCAN chain $chain: [llength $flops] flops"
+}
+puts "SCAN [scan_remove_idle_ties $block $tie_pattern] idle tie cells removed"
+scan_write_chains $results_dir/scan_chains.tsv $chains
+
 # Port buffers and repair
 estimate_parasitics -placement
 buffer_ports

@@ -6,6 +6,7 @@ set netlist [expr {[info exists ::env(PART_NETLIST)] ? $::env(PART_NETLIST) : "$
 set sdc_file [expr {[info exists ::env(PART_SDC)] ? $::env(PART_SDC) : "constraints/$design.flow.sdc"}]
 set views_sdc_file [expr {[info exists ::env(PART_VIEWS_SDC)] ? $::env(PART_VIEWS_SDC) : "constraints/$design.views.sdc"}]
 set thread_count 4
+set route_threads 8
 
 # Kit and platform
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -108,6 +109,11 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
+set scan_chain_count 2
+set scan_stripe_height 37.8
+set scan_first_stages {*_sync.stage1* *u_sync_*.meta*}
+set scan_buffer sg13g2_buf_2
+set tie_pattern sg13g2_tie*
 
 # Placement and routing layers
 # Signals stay below TopMetal1, which carries the supply alone. Metal2 and Metal3 lose
@@ -119,3 +125,25 @@ set place_density 0.70
 set place_seed 2
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.0
+
+# Clock tree and repair
+# Repair sees the slow and the fast corner together. Hold into the SRAMs needs a margin at
+# the fast corner, where their hold times are longest against the tree's arrival.
+set repair_corners {slow fast}
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set hold_margin 0.08
+
+# Routing
+set antenna_diode sg13g2_antennanp
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
+set antenna_margin 10
+
+# Final views
+set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
+foreach master $sram_masters {
+  lappend gds_files $kit_dir/sg13g2_sram/gds/$master.gds
+}
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

@@ -29,6 +29,12 @@ set slow_libs [list \
   [input_file TOP_PARTITION_LIB $root/build/rnc_partition/rnc_partition_slow.lib] \
   [input_file TOP_PHY_LIB $root/views/abus_phy_slow.lib]]
 
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib \
+  [input_file TOP_PARTITION_FAST_LIB $root/build/rnc_partition/rnc_partition_fast.lib] \
+  $root/views/abus_phy_fast.lib]
+
 set netlist [input_file TOP_NETLIST $build/synth.v]
 set sdc [input_file TOP_SDC $root/constraints/rnc_top.flow.sdc]
 set func_sdc [input_file TOP_FUNC_SDC $root/constraints/rnc_top.func.sdc]
@@ -93,6 +99,10 @@ set scan_flops {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+set scan_stripe_height 37.8
+set scan_first_stages {*_sync.stage1* *u_sync_*.meta*}
+set scan_buffer sg13g2_buf_2
+set tie_pattern sg13g2_tie*
 
 # Placement
 # The kit's clock gates are used only where the RTL instantiates them.
@@ -103,3 +113,26 @@ set dont_use {
 set signal_layers Metal2-Metal5
 set place_density 0.60
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree and repair
+# Repair sees the slow and fast corners together. The tree takes each partition's clock pin
+# as a sink with the insertion delay of its timing view, so the partitions' registers line up
+# with the top's.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set setup_margin 0.0
+set hold_margin 0.08
+set route_threads 8
+
+# Routing
+set antenna_diode sg13g2_antennanp
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
+set antenna_margin 10
+
+# Final views
+# The PHY is a black box with no layout, so its cell stays empty in the GDS.
+set gds_files [list $platform/gds/sg13g2_stdcell.gds $kit_dir/sg13g2_sram/gds/$sram_master.gds \
+  [input_file TOP_PARTITION_GDS $root/build/rnc_partition/final.gds]]
+set gds_allow_empty {abus_phy|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

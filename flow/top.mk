@@ -20,17 +20,25 @@ TOP_IMAGE := doc/images/rnc_top_placed.png
 
 TOP_SDC_FILES = $(sort $(TOP_SDC) $(TOP_FUNC_SDC) $(wildcard constraints/rnc_top.*.sdc) \
   constraints/derates.sdc constraints/design_rules.sdc)
+TOP_PARTITION_FAST_LIB ?= $(PART_DIR)/rnc_partition_fast.lib
+TOP_PARTITION_GDS ?= $(PART_DIR)/final.gds
 TOP_VIEWS = $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_PHY_LEF) $(TOP_PHY_LIB)
+TOP_TIMING_VIEWS = $(TOP_PARTITION_LIB) $(TOP_PARTITION_FAST_LIB) views/abus_phy_fast.lib
 TOP_ENV = TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) \
   TOP_SDC=$(TOP_SDC) TOP_FUNC_SDC=$(TOP_FUNC_SDC) \
   TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP_PARTITION_LIB) \
-  TOP_PHY_LEF=$(TOP_PHY_LEF) TOP_PHY_LIB=$(TOP_PHY_LIB)
+  TOP_PHY_LEF=$(TOP_PHY_LEF) TOP_PHY_LIB=$(TOP_PHY_LIB) \
+  TOP_PARTITION_FAST_LIB=$(TOP_PARTITION_FAST_LIB) TOP_PARTITION_GDS=$(TOP_PARTITION_GDS)
 
-.PHONY: top_floorplan top_pdn top_scan top_place top_image top_check top_check_test FORCE
+.PHONY: top_floorplan top_pdn top_scan top_place top_cts top_grt top_route top_final top_image top_check top_check_test FORCE
 top_floorplan: $(TOP_DIR)/2_floorplan.odb
 top_pdn: $(TOP_DIR)/3_pdn.odb
 top_scan: $(TOP_DIR)/4_scan.odb
 top_place: $(TOP_DIR)/5_place.odb
+top_cts: $(TOP_DIR)/6_cts.odb
+top_grt: $(TOP_DIR)/7_grt.odb
+top_route: $(TOP_DIR)/8_route.odb
+top_final: $(TOP_DIR)/final.gds
 top_image: $(TOP_IMAGE)
 top_check: $(TOP_DIR)/check_floorplan.log
 
@@ -47,7 +55,15 @@ $(TOP_DIR)/3_pdn.md5: $(TOP_DIR)/2_floorplan.md5 $(TOP_SETTINGS) flow/top_pdn.tc
 	$(top_checksum)
 $(TOP_DIR)/4_scan.md5: $(TOP_DIR)/3_pdn.md5 $(TOP_SETTINGS) flow/top_scan.tcl FORCE
 	$(top_checksum)
-$(TOP_DIR)/5_place.md5: $(TOP_DIR)/4_scan.md5 $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/top_place.tcl FORCE
+$(TOP_DIR)/5_place.md5: $(TOP_DIR)/4_scan.md5 $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/top_place.tcl flow/scan_stitch.tcl FORCE
+	$(top_checksum)
+$(TOP_DIR)/6_cts.md5: $(TOP_DIR)/5_place.md5 $(TOP_SDC_FILES) $(TOP_TIMING_VIEWS) $(TOP_SETTINGS) flow/top_cts.tcl FORCE
+	$(top_checksum)
+$(TOP_DIR)/7_grt.md5: $(TOP_DIR)/6_cts.md5 $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/top_grt.tcl FORCE
+	$(top_checksum)
+$(TOP_DIR)/8_route.md5: $(TOP_DIR)/7_grt.md5 $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/top_route.tcl FORCE
+	$(top_checksum)
+$(TOP_DIR)/final.md5: $(TOP_DIR)/8_route.md5 $(TOP_SDC_FILES) $(TOP_PARTITION_GDS) $(TOP_SETTINGS) flow/top_final.tcl FORCE
 	$(top_checksum)
 $(TOP_DIR)/image.md5: $(TOP_DIR)/5_place.md5 flow/top_image.tcl FORCE
 	$(top_checksum)
@@ -68,6 +84,14 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/4_scan.md5 | $(TOP_DIR)/3_pdn.odb
 	$(call top_stage,scan,4_scan)
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.md5 | $(TOP_DIR)/4_scan.odb
 	$(call top_stage,place,5_place)
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.md5 | $(TOP_DIR)/5_place.odb
+	$(call top_stage,cts,6_cts)
+$(TOP_DIR)/7_grt.odb: $(TOP_DIR)/7_grt.md5 | $(TOP_DIR)/6_cts.odb
+	$(call top_stage,grt,7_grt)
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.md5 | $(TOP_DIR)/7_grt.odb
+	$(call top_stage,route,8_route)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.md5 | $(TOP_DIR)/8_route.odb
+	$(call top_stage,final,final)
 
 # Picture and floorplan check
 $(TOP_IMAGE): $(TOP_DIR)/image.md5 | $(TOP_DIR)/5_place.odb

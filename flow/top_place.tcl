@@ -25,6 +25,81 @@ foreach {layer adjustment} $layer_adjustments {
 # the placer needs no further guide.
 global_placement -timing_driven -density $place_density
 
+# Scan chains
+# Core chain i starts with a segment of the top's flops nearest partition i/2 and goes on
+# through that partition's chain i%2. Each segment runs from the far end of its quadrant
+# towards the partition's pins. The APB domain has its own chain.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $scan_buffer]
+set scan_masters [dict values $scan_flops]
+proc domain_flops {clock masters} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+set core_flops [domain_flops core_clk $scan_masters]
+set apb_flops [domain_flops apb_clk $scan_masters]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    incr flop_count
+  }
+}
+if {$flop_count != [llength $core_flops] + [llength $apb_flops]} {
+  error "$flop_count scan flops, of which [llength $core_flops] on core_clk and [llength $apb_flops] on apb_clk"
+}
+
+set groups {}
+foreach flop $core_flops {
+  lassign [$flop getLocation] x y
+  set nearest ""
+  foreach partition [dict keys $partitions] {
+    set box [[$block findInst $partition] getBBox]
+    set distance [expr {hypot($x - ([$box xMin] + [$box xMax]) / 2.0, $y - ([$box yMin] + [$box yMax]) / 2.0)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $partition
+      set nearest_distance $distance
+    }
+  }
+  dict lappend groups $nearest $flop
+}
+
+set chains {}
+set chain 0
+foreach partition [dict keys $partitions] {
+  set from_north [expr {[lindex [dict get $partitions $partition] 1] eq "north"}]
+  set ordered [scan_serpentine [dict get $groups $partition] $scan_stripe_height $from_north]
+  set length [expr {([llength $ordered] + 1) / 2}]
+  foreach part_chain {0 1} {
+    set flops [lrange $ordered [expr {$part_chain * $length}] [expr {($part_chain + 1) * $length - 1}]]
+    set flops [scan_safe_end $flops $scan_first_stages]
+    set last [scan_link $flops [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set instance [$block findInst $partition]
+    set part_in [$instance findITerm "scan_in\[$part_chain\]"]
+    $part_in disconnect
+    $part_in connect $last
+    set part_out [[$instance findITerm "scan_out\[$part_chain\]"] getNet]
+    scan_drive $block [[$block findBTerm "scan_out\[$chain\]"] getNet] $part_out $buffer_master "scan_out_buffer_$chain"
+    lappend chains $chain $flops
+    puts "SCAN chain $chain: [llength $flops] top flops, then $partition chain $part_chain"
+    incr chain
+  }
+}
+
+set ordered [scan_safe_end [scan_serpentine $apb_flops $scan_stripe_height 1] $scan_first_stages]
+set last [scan_link $ordered [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+scan_drive $block [[$block findBTerm "scan_out\[$chain\]"] getNet] $last $buffer_master "scan_out_buffer_$chain"
+lappend chains $chain $ordered
+puts "SCAN chain $chain: [llength $ordered] APB flops"
+puts "SCAN [scan_remove_idle_ties $block $tie_pattern] idle tie cells removed"
+scan_write_chains $build/scan_chains.tsv $chains
+
 # Port buffers, repair and legalization
 estimate_parasitics -placement
 buffer_ports

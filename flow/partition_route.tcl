@@ -1,0 +1,31 @@
+# Partition detailed routing
+
+source [file join [file dirname [info script]] rnc_partition.settings.tcl]
+set_thread_count $route_threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+  foreach lib [dict get $liberty $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results_dir/7_grt.odb
+read_guides $results_dir/7_grt.guide
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+detailed_route -output_drc $results_dir/8_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] -verbose 1
+
+set faults [check_wiring]
+puts "WIRING $faults faults"
+global_connect
+write_db $results_dir/8_route.odb
+write_def $results_dir/8_route.def
