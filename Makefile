@@ -2,11 +2,14 @@
 #
 # make synth      synthesis of both levels
 # make place      partition and top through placement, with the partition's abstract
+# make route      both levels to GDS, with the partition's abstract from its final database
 # make images     layout pictures
 # make check      floorplan checks of both placed levels, and their bad cases
-# make function   sign-off's lock, design, bench and mutants checks of both levels
+# make function   sign-off's lock, design, bench, mutants and coverage checks of both levels
 # make early      sign-off's early constraint checks of both placed levels
-# make ci         all of the above, as CI runs it
+# make handoff    the hand-off views of both levels, the PHY and the SoC floorplan
+# make signoff    a clean build of both levels, the full sign-off and the project's own checks
+# make ci         the checks that CI runs
 
 SHELL := /bin/bash
 export OPENROAD_THREADS ?= 4
@@ -15,10 +18,14 @@ SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/partition.mk
 include flow/top.mk
+include scripts/checks.mk
+include scripts/timing.mk
 
-.PHONY: all synth place images check function function-partition function-top early early-partition early-top ci clean
+.PHONY: all synth place route images check function function-partition function-top early early-partition early-top \
+  routed routed-partition routed-top handoff signoff own-checks ci clean
 
 all: place images
 
@@ -26,11 +33,13 @@ synth: synth_partition synth_top
 
 place: part_place part_abstract top_place
 
+route: part_final part_abstract top_final
+
 images: part_image top_image
 
 check: part_check part_check_cases top_check top_check_test
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function: function-partition function-top
 
@@ -48,8 +57,56 @@ early-partition: part_place
 early-top: top_place
 	$(SIGNOFF) run signoff/rnc_top.toml -j $(SIGNOFF_CORES) --early $(TOP_DIR)/5_place.def --out $(CI_DIR)/rnc_top_early
 
+# Checks of a routed level that CI makes with the sign-off command: unconstrained ends, constraints
+# that match nothing, macros, supplies, opens and router DRC, antennas and slack at every corner
+ROUTED_CHECKS ?= macros,grid,routing,antenna,slack,constrained,sdc
+
+routed: routed-partition routed-top
+
+routed-partition:
+	$(SIGNOFF) run signoff/rnc_partition.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out $(CI_DIR)/rnc_partition_routed
+
+routed-top:
+	$(SIGNOFF) run signoff/rnc_top.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out $(CI_DIR)/rnc_top_routed
+
+# Own checks of the targets that the sign-off command does not measure
+own-checks: part_check check-channels check-keepout check-phy-ir flat-timing check-flat-timing check-port-clocks \
+  sim-scan-shift sim-reset-x
+
+# Hand-off views
+HANDOFF := build/handoff
+PART_VIEW_FILES = $(PART_DIR)/rnc_partition.lef $(foreach corner,slow typ fast,$(PART_DIR)/rnc_partition_$(corner).lib)
+TOP_VIEW_FILES = $(TOP_DIR)/rnc_top.lef $(foreach corner,slow typ fast,$(TOP_DIR)/rnc_top_$(corner).lib)
+
+$(TOP_DIR)/rnc_top.lef: $(TOP_DIR)/final.gds flow/top_abstract.tcl
+	$(TOP_ENV) ABSTRACT_VIEW=lef $(PNR) flow/top_abstract.tcl > $(TOP_DIR)/abstract_lef.log 2>&1 || { tail -20 $(TOP_DIR)/abstract_lef.log; exit 1; }
+$(TOP_DIR)/rnc_top_%.lib: $(TOP_DIR)/final.gds flow/top_abstract.tcl
+	$(TOP_ENV) ABSTRACT_VIEW=$* $(PNR) flow/top_abstract.tcl > $(TOP_DIR)/abstract_$*.log 2>&1 || { tail -20 $(TOP_DIR)/abstract_$*.log; exit 1; }
+$(TOP_DIR)/rnc_top.%.sdc: $(TOP_DIR)/final.gds flow/top_abstract.tcl $(TOP_SDC_FILES)
+	$(TOP_ENV) ABSTRACT_VIEW=$* $(PNR) flow/top_abstract.tcl > $(TOP_DIR)/sdc_$*.log 2>&1 || { tail -20 $(TOP_DIR)/sdc_$*.log; exit 1; }
+$(PART_DIR)/rnc_partition.%.sdc: $(PART_DIR)/final.gds flow/partition_abstract.tcl $(PART_SDC_FILES)
+	$(PART_ENV) ABSTRACT_VIEW=$* $(PNR) flow/partition_abstract.tcl > $(PART_DIR)/sdc_$*.log 2>&1 || { tail -20 $(PART_DIR)/sdc_$*.log; exit 1; }
+
+handoff: route $(PART_VIEW_FILES) $(TOP_VIEW_FILES) $(foreach mode,func shift,$(PART_DIR)/rnc_partition.$(mode).sdc $(TOP_DIR)/rnc_top.$(mode).sdc)
+	$(MAKE) soc-floorplan TOP_DEF=$(TOP_DIR)/final.def SOC_FLOORPLAN=$(HANDOFF)/rnc_top_floorplan.def
+	mkdir -p $(HANDOFF)/rnc_partition $(HANDOFF)/rnc_top $(HANDOFF)/abus_phy
+	for level in rnc_partition rnc_top; do \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp build/$$level/final.def $(HANDOFF)/$$level/$$level.def; \
+	  cp build/$$level/$$level.lef build/$$level/$$level.func.sdc build/$$level/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  cp build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib build/$$level/$${level}_fast.lib $(HANDOFF)/$$level/; \
+	done
+	cp views/abus_phy.lef views/abus_phy_slow.lib views/abus_phy_typ.lib views/abus_phy_fast.lib views/abus_phy.sv $(HANDOFF)/abus_phy/
+	ls -l $(HANDOFF)/*
+
+# Full sign-off
+signoff:
+	scripts/signoff_steps.sh
+
 ci:
 	scripts/ci_steps.sh
 
 clean:
-	rm -rf build/rnc_partition build/rnc_top $(CI_DIR)
+	rm -rf build/rnc_partition build/rnc_top $(CI_DIR) $(HANDOFF) build/signoff

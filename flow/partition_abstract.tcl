@@ -5,8 +5,8 @@ set_thread_count $thread_count
 
 set view $::env(ABSTRACT_VIEW)
 set abstract_source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "final"}]
-if {$view ne "lef" && $view ni $corners} {
-  error "ABSTRACT_VIEW must be lef or one of $corners, not $view"
+if {$view ni [concat lef $corners func shift]} {
+  error "ABSTRACT_VIEW must be lef, one of $corners, func or shift, not $view"
 }
 
 read_lef $tech_lef
@@ -20,6 +20,18 @@ foreach lef $cell_lefs {
 if {$view eq "lef"} {
   read_db $results_dir/$abstract_source.odb
   write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+  exit
+}
+
+# Mode constraints as the timer holds them, at the slow corner
+if {$view in {func shift}} {
+  foreach lib [dict get $liberty slow] {
+    read_liberty $lib
+  }
+  read_db $results_dir/final.odb
+  set ::clock_tree_built 1
+  read_sdc [file dirname $sdc_file]/$design.$view.sdc
+  write_sdc $results_dir/$design.$view.sdc
   exit
 }
 

@@ -24,6 +24,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $results_dir/8_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers end] -verbose 1
 
+# Repair on extracted parasitics
+# Extraction reads long nets in the bands between the SRAM strips slower than the global
+# routes did, so setup is repaired again on the routed design and the changed nets rerouted.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
+
 set faults [check_wiring]
 puts "WIRING $faults faults"
 global_connect

@@ -140,6 +140,8 @@ set hold_margin 0.08
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
 set antenna_margin 10
+set routed_setup_margin 0.1
+set routed_hold_margin 0.03
 
 # Final views
 set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]

@@ -31,9 +31,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 report_clock_skew
-foreach pin [get_pins {u_part*/core_clk u_phy/clk}] {
-  report_clock_latency -to $pin
-}
+report_clock_latency -clock core_clk
 
 # Repair
 repair_design

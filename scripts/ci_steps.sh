@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
-# CI steps: each runs to the end, and the summary line counts them
+# CI steps in two groups that run side by side: the sign-off's function checks, and the flow of
+# both levels through detailed routing with the checks on its results. Each step runs to the end,
+# and the summary line counts them.
 set -u
 cd "$(dirname "$0")/.."
+mkdir -p build/ci
 
 passed=0
 failed=0
@@ -22,17 +25,54 @@ step() {
   fi
 }
 
-step "partition function checks" make function-partition
-step "top function checks" make function-top
-step "bench in the four-state simulator" make sim-four-state
-step "partition synthesis and placement" make synth_partition part_place part_abstract part_image
-step "top synthesis and placement" make synth_top top_place top_image
-step "floorplan checks" make check
-step "partition early sign-off" make early-partition
-step "top early sign-off" make early-top
+summary() {
+  for name in "${failures[@]}"; do
+    echo "failed: $name"
+  done
+  echo "ci: $passed passed, $failed failed"
+  test "$failed" -eq 0
+}
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
-test "$failed" -eq 0
+function_group() {
+  step "partition function checks" make function-partition SIGNOFF_CORES=4
+  step "top function checks" make function-top SIGNOFF_CORES=4
+  step "bench in the four-state simulator" make sim-four-state
+  summary
+}
+
+flow_group() {
+  step "partition flow to detailed routing" make synth_partition part_final part_abstract part_image
+  step "top flow to detailed routing" make synth_top top_final top_image
+  step "partition netlist against its RTL" make equiv_final_partition
+  step "top netlist against its RTL" make equiv_final_top
+  step "routed partition checks" make routed-partition
+  step "routed top checks" make routed-top
+  step "floorplan checks" make check check-channels check-keepout
+  step "bad cases of the own checks" make check-own-cases check-timing-cases sim-cases
+  step "partition early sign-off" make early-partition
+  step "top early sign-off" make early-top
+  summary
+}
+
+case "${1:-all}" in
+  function)
+    function_group
+    ;;
+  flow)
+    flow_group
+    ;;
+  all)
+    "$0" function > build/ci/function.log 2>&1 &
+    function_pid=$!
+    "$0" flow
+    flow_status=$?
+    wait $function_pid
+    function_status=$?
+    echo "=== function group"
+    cat build/ci/function.log
+    test $flow_status -eq 0 && test $function_status -eq 0
+    status=$?
+    echo "ci: flow group exit $flow_status, function group exit $function_status"
+    exit $status
+    ;;
+esac
