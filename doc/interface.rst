@@ -351,12 +351,12 @@ is ``core_clk``. Its reset is the top's synchronized core reset.
    * - ``reg_req``
      - in
      - 1
-     -
+     - 0
      - Register request, one-cycle strobe
    * - ``reg_we``
      - in
      - 1
-     -
+     - 0
      - Register write
    * - ``reg_addr``
      - in
@@ -392,7 +392,7 @@ is ``core_clk``. Its reset is the top's synchronized core reset.
 A receive word is present for one cycle when its valid bit is 1, and at most one word arrives per
 cycle. The top ignores a word whose valid bit is 0, whatever its other bits. The PHY takes a
 transmit word in each cycle in which bit 30 of ``tx_data`` is 1. The top drives ``tx_data`` to 0
-in cycles without a word and holds ``reg_req`` low while the PHY is in reset. It has at most one
+in cycles without a word and holds ``reg_req`` and ``reg_we`` low while the PHY is in reset. It has at most one
 register request outstanding.
 
 In the simulation model, PHY register 0 reads 0x0AB5 and a reset clears registers 1 to 63.

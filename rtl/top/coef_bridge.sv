@@ -66,6 +66,7 @@ module coef_bridge (
       wait_phy    <= 1'b0;
       coef_start <= 4'h0;
       reg_req    <= 1'b0;
+      reg_we     <= 1'b0;
       acc_done   <= 1'b0;
     end else begin
       coef_start <= 4'h0;
@@ -83,6 +84,7 @@ module coef_bridge (
       if (acc_req & in_phy) begin
         wait_phy <= 1'b1;
         reg_req  <= 1'b1;
+        reg_we   <= acc_write;
       end else if (reg_ack) begin
         wait_phy <= 1'b0;
       end
@@ -97,7 +99,6 @@ module coef_bridge (
       coef_wdata <= acc_wdata;
     end
     if (acc_req & in_phy) begin
-      reg_we    <= acc_write;
       reg_addr  <= acc_addr[7:2];
       reg_wdata <= acc_wdata[15:0];
     end

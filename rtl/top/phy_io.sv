@@ -100,15 +100,16 @@ module phy_io (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phy_reg_req <= 1'b0;
+      phy_reg_we  <= 1'b0;
       reg_ack     <= 1'b0;
     end else begin
       phy_reg_req <= reg_req;
+      phy_reg_we  <= reg_we;
       reg_ack     <= phy_reg_ack;
     end
   end
 
   always_ff @(posedge clk) begin
-    phy_reg_we    <= reg_we;
     phy_reg_addr  <= reg_addr;
     phy_reg_wdata <= reg_wdata;
     reg_rdata     <= phy_reg_rdata;
