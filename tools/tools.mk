@@ -90,3 +90,42 @@ sim-four-state:
 	  $(FOUR_STATE_RUN) +period_ns=8 > build/four_state/run.log 2>&1; status=$$?; \
 	  tail -5 build/four_state/run.log; test $$status -eq 0 && grep -q '^BENCH PASS' build/four_state/run.log \
 	  && ! grep -q 'BENCH FAIL' build/four_state/run.log
+
+# Equivalence of a level's final netlist with its RTL. The scan outputs carry the chains in the
+# netlist and are tied low in the RTL, so they leave both sides; scan_en is held at 0. The rule
+# checks what the flow last wrote and never starts the flow itself.
+REF_SOURCES_rnc_partition = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*.sv))
+REF_SOURCES_rnc_top = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*.sv) $(wildcard rtl/top/*.sv))
+REF_OPTIONS_rnc_top = --blackbox rnc_partition
+
+build/%/equiv_final/verdict.txt: FORCE
+	test -s build/$*/final.v
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS_$*)) $(REF_OPTIONS_$*) --remove-port scan_out \
+	  -o $(@D)/in/reference.v $(REF_SOURCES_$*) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	python3 scripts/drop_output_ports.py build/$*/final.v $* $(@D)/in/final.v --port scan_out
+	cp -r build/$*/stages $(@D)/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/final.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS_$*),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQUIV_CLOCKS_$*)]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep Verdict run.log | tail -1; test $$status -eq 0; }
+	grep Verdict $(@D)/run.log | tail -1 > $@
+
+.PHONY: equiv_final_partition equiv_final_top
+equiv_final_partition: build/rnc_partition/equiv_final/verdict.txt
+equiv_final_top: build/rnc_top/equiv_final/verdict.txt
