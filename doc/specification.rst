@@ -663,9 +663,13 @@ core-side accesses until the core side reports its handshake idle. A stale ackno
 never completes a new access.
 
 Scan replaces all flops. Core chain *i* (0 to 7) runs from ``scan_in[i]`` through a segment of top
-flops and then partition *i*/2's chain *i* mod 2 to ``scan_out[i]``, about 2,300 flops each. The APB
-domain has a separate chain on ``scan_in[8]`` and ``scan_out[8]``. The scan outputs are tied low in
-the RTL and the chains are stitched by location after the first global placement.
+flops and then partition *i*/2's chain *i* mod 2 to ``scan_out[i]``, 3,675 to 3,869 flops each (3,356 in the
+partition and 319 to 513 in the top). The APB domain has a separate chain of 92 flops on
+``scan_in[8]`` and ``scan_out[8]``. The scan outputs are tied low in the RTL and the chains are
+stitched by location after the first global placement. The top's segments are taken from the
+spine quadrant next to their partition and run towards its pins. No chain ends on a
+synchronizer's first stage, and every chain ends on a flop with a reset, so the scan outputs
+are known after a functional reset.
 
 Timing budgets
 ==============
@@ -711,11 +715,13 @@ Partition ports
 ---------------
 
 Each partition port is registered inside the partition next to its pin and is driven or captured by
-a top register next to the partition's edge. Each side gets half the period. An input reaches the
-partition pin at most 4.0 ns after the clock edge at the partition's clock pin, and an output leaves
-the partition pin at most 4.0 ns after that edge, and the other side has the rest of the period less
-the uncertainty. The partitions' timing views are written from these budgets, and flat timing across
-both levels checks them.
+a top register next to the partition's edge. The outside takes 3.0 ns of the period, counted from
+the mean clock arrival at the partition's registers: an input reaches the partition pin at most
+3.0 ns after that arrival, and an output must leave the pin at least 3.0 ns before the next
+edge. The inside keeps 8.0 - 3.0 - 0.24 = 4.76 ns. Either side needs about 1 ns, and the wider
+share is left to the partition, whose pins lie up to 400 um from its port registers. The
+partitions' timing views are written from these budgets, and flat timing across both levels checks
+them.
 
 Sizes and margins
 =================
