@@ -35,7 +35,7 @@ place: part_place part_abstract top_place
 
 route: part_final part_abstract top_final
 
-images: part_image top_image
+images: part_image top_image part_image_routed top_image_routed
 
 check: part_check part_check_cases top_check top_check_test
 

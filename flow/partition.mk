@@ -14,12 +14,13 @@ PART_VIEWS_SDC ?= constraints/rnc_partition.views.sdc
 PART_SDC_FILES = $(PART_SDC) $(PART_VIEWS_SDC) $(wildcard constraints/rnc_partition.*.sdc constraints/derates.sdc constraints/design_rules.sdc)
 PART_SETTINGS := flow/rnc_partition.settings.tcl
 PART_IMAGE := doc/images/rnc_partition_placed.png
+PART_ROUTED_IMAGE := doc/images/rnc_partition_routed.png
 
 PART_ENV = RESULTS_DIR=$(PART_DIR) PART_NETLIST=$(PART_NETLIST) PART_SDC=$(PART_SDC) PART_VIEWS_SDC=$(PART_VIEWS_SDC)
 
 PART_ABSTRACT_SOURCE ?= final
 
-.PHONY: part_floorplan part_pdn part_scan part_place part_cts part_grt part_route part_final part_abstract part_image part_check part_check_cases FORCE
+.PHONY: part_image_routed part_floorplan part_pdn part_scan part_place part_cts part_grt part_route part_final part_abstract part_image part_check part_check_cases FORCE
 part_floorplan: $(PART_DIR)/2_floorplan.odb
 part_pdn: $(PART_DIR)/3_pdn.odb
 part_scan: $(PART_DIR)/4_scan.odb
@@ -30,6 +31,7 @@ part_route: $(PART_DIR)/8_route.odb
 part_final: $(PART_DIR)/final.gds
 part_abstract: $(PART_DIR)/rnc_partition.lef $(foreach corner,slow typ fast,$(PART_DIR)/rnc_partition_$(corner).lib)
 part_image: $(PART_IMAGE)
+part_image_routed: $(PART_ROUTED_IMAGE)
 part_check: $(PART_DIR)/check_floorplan.log
 
 # Checksums
@@ -58,6 +60,8 @@ $(PART_DIR)/final.md5: $(PART_DIR)/8_route.md5 $(sort $(PART_SDC_FILES)) $(PART_
 $(PART_DIR)/abstract.md5: $(PART_DIR)/$(PART_ABSTRACT_SOURCE).md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_abstract.tcl FORCE
 	$(part_checksum)
 $(PART_DIR)/image.md5: $(PART_DIR)/5_place.md5 flow/partition_image.tcl FORCE
+	$(part_checksum)
+$(PART_DIR)/image_routed.md5: $(PART_DIR)/final.md5 flow/partition_image.tcl FORCE
 	$(part_checksum)
 $(PART_DIR)/check.md5: $(PART_DIR)/5_place.md5 $(PART_NETLIST) $(PART_SETTINGS) scripts/check_floorplan.py FORCE
 	$(part_checksum)
@@ -92,6 +96,10 @@ $(PART_DIR)/rnc_partition_%.lib: $(PART_DIR)/abstract.md5 | $(PART_ABSTRACT_DB)
 $(PART_IMAGE): $(PART_DIR)/image.md5 | $(PART_DIR)/5_place.odb
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PART_DIR)/5_place.def IMAGE_FILE=$@ \
+	  $(OPENROAD) -no_init -exit flow/partition_image.tcl
+$(PART_ROUTED_IMAGE): $(PART_DIR)/image_routed.md5 | $(PART_DIR)/final.gds
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PART_DIR)/final.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_init -exit flow/partition_image.tcl
 $(PART_DIR)/check_floorplan.log: $(PART_DIR)/check.md5 | $(PART_DIR)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py rnc_partition $(PART_DIR)/5_place.def --netlist $(PART_NETLIST) > $@.new 2>&1 || { cat $@.new; exit 1; }

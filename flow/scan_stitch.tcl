@@ -22,23 +22,54 @@ proc scan_serpentine {flops stripe_height from_north} {
 }
 
 # Chain ends
-# A chain must not end on the first stage of a synchronizer, so such a flop trades places with
-# the last flop before it that is not one.
+# A chain must not end on the first stage of a synchronizer, and it ends on a flop with a reset,
+# so that scan_out is known once the functional reset has acted. The last flop that qualifies
+# trades places with the last flop of the chain.
+proc scan_has_reset {flop} {
+  set reset [$flop findITerm RESET_B]
+  if {$reset eq "NULL"} {
+    return 0
+  }
+
+  # A reset pin that a tie cell holds, directly or through buffers, is no reset
+  set net [$reset getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc scan_safe_end {flops patterns} {
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    set name [[lindex $flops $index] getName]
+    set flop [lindex $flops $index]
     set first_stage 0
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+      if {[string match $pattern [$flop getName]]} {
         set first_stage 1
       }
     }
-    if {!$first_stage} {
+    if {!$first_stage && [scan_has_reset $flop]} {
       break
     }
   }
   if {$index < 0} {
-    error "every flop of the chain is a synchronizer's first stage"
+    error "no flop of the chain can end it"
   }
   set last [lindex $flops $index]
   return [concat [lreplace $flops $index $index] [list $last]]

@@ -17,6 +17,7 @@ TOP_PHY_LEF ?= views/abus_phy.lef
 TOP_PHY_LIB ?= views/abus_phy_slow.lib
 TOP_SETTINGS := flow/rnc_top.settings.tcl
 TOP_IMAGE := doc/images/rnc_top_placed.png
+TOP_ROUTED_IMAGE := doc/images/rnc_top_routed.png
 
 TOP_SDC_FILES = $(sort $(TOP_SDC) $(TOP_FUNC_SDC) $(wildcard constraints/rnc_top.*.sdc) \
   constraints/derates.sdc constraints/design_rules.sdc)
@@ -30,7 +31,7 @@ TOP_ENV = TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) \
   TOP_PHY_LEF=$(TOP_PHY_LEF) TOP_PHY_LIB=$(TOP_PHY_LIB) \
   TOP_PARTITION_FAST_LIB=$(TOP_PARTITION_FAST_LIB) TOP_PARTITION_GDS=$(TOP_PARTITION_GDS)
 
-.PHONY: top_floorplan top_pdn top_scan top_place top_cts top_grt top_route top_final top_image top_check top_check_test FORCE
+.PHONY: top_image_routed top_floorplan top_pdn top_scan top_place top_cts top_grt top_route top_final top_image top_check top_check_test FORCE
 top_floorplan: $(TOP_DIR)/2_floorplan.odb
 top_pdn: $(TOP_DIR)/3_pdn.odb
 top_scan: $(TOP_DIR)/4_scan.odb
@@ -40,6 +41,7 @@ top_grt: $(TOP_DIR)/7_grt.odb
 top_route: $(TOP_DIR)/8_route.odb
 top_final: $(TOP_DIR)/final.gds
 top_image: $(TOP_IMAGE)
+top_image_routed: $(TOP_ROUTED_IMAGE)
 top_check: $(TOP_DIR)/check_floorplan.log
 
 # Checksums
@@ -66,6 +68,8 @@ $(TOP_DIR)/8_route.md5: $(TOP_DIR)/7_grt.md5 $(TOP_SDC_FILES) $(TOP_SETTINGS) fl
 $(TOP_DIR)/final.md5: $(TOP_DIR)/8_route.md5 $(TOP_SDC_FILES) $(TOP_PARTITION_GDS) $(TOP_SETTINGS) flow/top_final.tcl FORCE
 	$(top_checksum)
 $(TOP_DIR)/image.md5: $(TOP_DIR)/5_place.md5 flow/top_image.tcl FORCE
+	$(top_checksum)
+$(TOP_DIR)/image_routed.md5: $(TOP_DIR)/final.md5 flow/top_image.tcl FORCE
 	$(top_checksum)
 $(TOP_DIR)/check.md5: $(TOP_DIR)/5_place.md5 scripts/check_floorplan_top.py scripts/check_floorplan.py FORCE
 	$(top_checksum)
@@ -100,6 +104,12 @@ $(TOP_IMAGE): $(TOP_DIR)/image.md5 | $(TOP_DIR)/5_place.odb
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_DIR)/5_place.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -gui -no_init flow/top_image.tcl > $(TOP_DIR)/image.log 2>&1
 	@test -s $@ || { tail -20 $(TOP_DIR)/image.log; exit 1; }
+$(TOP_ROUTED_IMAGE): $(TOP_DIR)/image_routed.md5 | $(TOP_DIR)/final.gds
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_DIR)/final.def IMAGE_ROUTES=1 IMAGE_FILE=$@ \
+	  $(OPENROAD) -gui -no_init flow/top_image.tcl > $(TOP_DIR)/image_routed.log 2>&1
+	@test -s $@ || { tail -20 $(TOP_DIR)/image_routed.log; exit 1; }
 $(TOP_DIR)/check_floorplan.log: $(TOP_DIR)/check.md5 | $(TOP_DIR)/5_place.odb
 	$(TOP_ENV) python3 scripts/check_floorplan_top.py $(TOP_DIR)/5_place.def > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }

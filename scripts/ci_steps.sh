@@ -40,18 +40,31 @@ function_group() {
   summary
 }
 
+partition_checks() {
+  step "partition netlist against its RTL" make equiv_final_partition
+  step "routed partition checks" make routed-partition SIGNOFF_CORES=4
+  step "partition early sign-off" make early-partition SIGNOFF_CORES=4
+  summary
+}
+
+# The partition's own checks run beside the top's flow, which needs only its views.
 flow_group() {
   step "partition flow to detailed routing" make synth_partition part_final part_abstract part_image
+  "$0" partition > build/ci/partition.log 2>&1 &
+  local partition_pid=$!
   step "top flow to detailed routing" make synth_top top_final top_image
-  step "partition netlist against its RTL" make equiv_final_partition
   step "top netlist against its RTL" make equiv_final_top
-  step "routed partition checks" make routed-partition
   step "routed top checks" make routed-top
   step "floorplan checks" make check check-channels check-keepout
   step "bad cases of the own checks" make check-own-cases check-timing-cases sim-cases
-  step "partition early sign-off" make early-partition
   step "top early sign-off" make early-top
+  wait $partition_pid
+  local partition_status=$?
+  echo "=== partition checks"
+  cat build/ci/partition.log
   summary
+  local flow_status=$?
+  test $flow_status -eq 0 && test $partition_status -eq 0
 }
 
 case "${1:-all}" in
@@ -60,6 +73,9 @@ case "${1:-all}" in
     ;;
   flow)
     flow_group
+    ;;
+  partition)
+    partition_checks
     ;;
   all)
     "$0" function > build/ci/function.log 2>&1 &
