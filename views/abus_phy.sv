@@ -22,6 +22,8 @@ module abus_phy (
   logic        ack_pending;
   logic [15:0] ack_data;
   logic        busy;
+  logic        reset_seen;
+  logic        reset_acted;
 
   initial begin
     rx_data = '0;
@@ -32,14 +34,23 @@ module abus_phy (
     ack_pending = 1'b0;
     ack_data = '0;
     busy = 1'b0;
+    reset_seen = 1'b0;
+    reset_acted = 1'b0;
   end
 
+  // The pins are judged only once a reset has acted on the top's flops: a reset that is low
+  // from the start clears them at their first clock edge, not before, so reg_req is held to 0
+  // in reset from the second low cycle on.
   always @(posedge clk) begin
     cycle = cycle + 1;
-    if (rst_n !== 1'b1) begin
-      if (rst_n === 1'b0 && reg_req === 1'b1) begin
+    if (rst_n === 1'b0) begin
+      reset_seen = 1'b1;
+    end
+    if (rst_n !== 1'b1 || !reset_seen) begin
+      if (rst_n === 1'b0 && reset_acted && reg_req === 1'b1) begin
         protocol_errors = protocol_errors + 1;
       end
+      reset_acted = (rst_n === 1'b0);
       rx_data <= '0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
