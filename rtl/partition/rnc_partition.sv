@@ -537,6 +537,7 @@ module rnc_partition #(
     logic [12:0] head_rom [32];
     logic [12:0] fx_rom [32];
     logic [12:0] update_rom [32];
+    logic [12:0] next_op_code;
     logic [12:0] op_code;
     logic [2:0]  kind;
     logic [2:0]  pair;
@@ -562,10 +563,6 @@ module rnc_partition #(
     logic        read_en;
     logic [4:0]  read_entry;
     logic        read_tail;
-    logic        at_head;
-    logic        at_fx;
-    logic        at_upd;
-    logic [4:0]  at_cycle;
     logic        first_fx;
     logic        grad_enable;
     logic        update_enable;
@@ -579,20 +576,28 @@ module rnc_partition #(
       assign update_rom[c] = update_code(LANES, l, c);
     end
 
-    // Window state, copied next to the lane so that no sequencer register drives every lane
+    // Operation of the next cycle, looked up from the window state and registered next to the
+    // lane, so that the operand selects start from flops
+    always_comb begin
+      next_op_code = 13'h0;
+      if (head_window) begin
+        next_op_code = head_rom[window_cycle];
+      end else if (fx_window) begin
+        next_op_code = fx_rom[window_cycle];
+      end else if (upd_window) begin
+        next_op_code = update_rom[window_cycle];
+      end
+    end
+
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
-        at_head       <= 1'b0;
-        at_fx         <= 1'b0;
-        at_upd        <= 1'b0;
+        op_code       <= 13'h0;
         grad_enable   <= 1'b0;
         update_enable <= 1'b0;
         tail_enable   <= 1'b0;
         tap0_update   <= 1'b0;
       end else begin
-        at_head       <= head_window;
-        at_fx         <= fx_window;
-        at_upd        <= upd_window;
+        op_code       <= next_op_code;
         grad_enable   <= grad_en;
         update_enable <= update_en;
         tail_enable   <= tail_en;
@@ -601,21 +606,8 @@ module rnc_partition #(
     end
 
     always_ff @(posedge core_clk) begin
-      at_cycle      <= window_cycle;
       first_fx      <= fx_first;
       window_parity <= parity;
-    end
-
-    // Operation of this cycle
-    always_comb begin
-      op_code = 13'h0;
-      if (at_head) begin
-        op_code = head_rom[at_cycle];
-      end else if (at_fx) begin
-        op_code = fx_rom[at_cycle];
-      end else if (at_upd) begin
-        op_code = update_rom[at_cycle];
-      end
     end
 
     assign kind      = op_code[12:10];
