@@ -23,10 +23,11 @@ set scan_budget 4.0
 source [file join $sdc_dir rnc_top.scan.sdc]
 
 # The scan enable is left free and timed as an input, so that repair sees the shift paths and
-# builds its tree. Its 2 ns arrival leaves the top's tree and each partition's own tree the rest
-# of the 8 ns cycle. The sign-off modes hold it by case analysis.
+# builds its tree. It only changes in shift and capture at 25 MHz, and its 1 ns arrival leaves
+# the top's tree and each partition's own tree the rest of the 8 ns cycle. The sign-off modes
+# hold it by case analysis.
 set test_outside [at_mean_arrival core_clk]
-set_input_delay {*}$test_outside -max 2.0 [get_ports scan_en]
+set_input_delay {*}$test_outside -max 1.0 [get_ports scan_en]
 set_input_delay {*}$test_outside -min 0.0 [get_ports scan_en]
 
 source [file join $sdc_dir rnc_top.resets.sdc]

@@ -52,7 +52,7 @@ scan_write_chains $results_dir/scan_chains.tsv $chains
 # Port buffers and repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Detailed placement

@@ -124,6 +124,11 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set setup_margin 0.0
 set hold_margin 0.08
+
+# Limits keep a margin for the sign-off's slow extraction, whose capacitance is 12% above this
+# flow's.
+set cap_margin 15
+set slew_margin 10
 set route_threads 8
 
 # Routing

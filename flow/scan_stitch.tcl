@@ -31,7 +31,8 @@ proc scan_has_reset {flop} {
     return 0
   }
 
-  # A reset pin that a tie cell holds, directly or through buffers, is no reset
+  # A reset pin that a tie cell holds, directly or through buffers and inverters that the
+  # placer's repair may have added, is no reset
   set net [$reset getNet]
   while {$net ne "NULL"} {
     set driver ""
@@ -47,7 +48,7 @@ proc scan_has_reset {flop} {
     if {[string match sg13g2_tie* $master]} {
       return 0
     }
-    if {![string match sg13g2_buf_* $master]} {
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
       return 1
     }
     set net [[$driver findITerm A] getNet]

@@ -62,7 +62,7 @@ report_worst_slack -min
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

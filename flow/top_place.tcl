@@ -103,7 +103,7 @@ scan_write_chains $build/scan_chains.tsv $chains
 # Port buffers, repair and legalization
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 detailed_placement
 optimize_mirroring
 check_placement
