@@ -476,10 +476,10 @@ Floorplan
 =========
 
 The plan's first estimate was a die of 2,900 x 2,230 um with 1,200 x 1,105 um partitions. At
-``LANES`` = 4 the partition outline follows from its synthesized cell area (below), and the die is
-2,994.24 x 2,303.28 um (1.30:1), which is 6.90 mm2 against the SoC's 7 mm2 cap. Coordinates
-below are in um from the south-west corner. The four partitions sit in the corners with their pin
-edges towards a 515.52 um spine in the middle, and a 20.16 um channel runs between the north and
+``LANES`` = 4 the partition outline follows from the synthesized cell area of the frozen RTL
+(below), and the die is 3,013.92 x 2,318.40 um (1.30:1), which is 6.987 mm2 against the SoC's
+7 mm2 cap. Coordinates below are in um from the south-west corner. The four partitions sit in the
+corners with their pin edges towards a 511.20 um spine in the middle, and a 20.16 um channel runs between the north and
 south rows, within the 40 um allowed for a plain channel. The top routes signals only in the spine and
 the channels, because the partitions use Metal1 to Metal5.
 
@@ -508,41 +508,42 @@ the channels, because the partitions use Metal1 to Metal5.
      - Pin edge
    * - ``u_part0``
      - FN
-     - 0 to 1,239.36, 1,161.72 to 2,303.28
+     - 0 to 1,251.36, 1,169.28 to 2,318.40
      - east, south end
    * - ``u_part1``
      - N
-     - 1,754.88 to 2,994.24, 1,161.72 to 2,303.28
+     - 1,762.56 to 3,013.92, 1,169.28 to 2,318.40
      - west, south end
    * - ``u_part2``
      - S
-     - 0 to 1,239.36, 0 to 1,141.56
+     - 0 to 1,251.36, 0 to 1,149.12
      - east, north end
    * - ``u_part3``
      - FS
-     - 1,754.88 to 2,994.24, 0 to 1,141.56
+     - 1,762.56 to 3,013.92, 0 to 1,149.12
      - west, north end
    * - ``u_phy``
      - N
-     - 1,296.96 to 1,696.96, 0 to 500
+     - 1,303.68 to 1,703.68, 0 to 500
      - north (line pins south, on the outline)
 
-The partition outline, 1,239.36 x 1,141.56 um, follows from 62% utilization, counted as the
-synthesized netlist's standard-cell area (524,900 um2 at ``LANES`` = 4) over the core area less the
-SRAM outlines, with the SRAM halos and pin channels inside that free area. Its width is the strips,
-their 5 um side halo and a 440 um port column, which keeps the 1.3:1 die's spine above 500 um
-under the 7 mm2 cap. Scan flops, the clock tree and repair buffers come on top of the 62%, so the
-placed rows run at about 80%. The outline is frozen at RTL freeze.
+The partition outline, 1,251.36 x 1,149.12 um, follows from 62% utilization, counted as the
+synthesized netlist's standard-cell area (541,490 um2 for the frozen RTL at ``LANES`` = 4) over
+the core area less the SRAM outlines, with the SRAM halos and pin channels inside that free area.
+Its width is the strips, their 5 um side halo and a 452 um port column, which keeps the 1.3:1
+die's spine above 500 um under the 7 mm2 cap (a 440 um column gives 7.124 mm2, and 456 um leaves
+a spine of 500.16 um). Scan flops, the clock tree and repair buffers come on top of the 62%, so the
+placed rows run at about 88%. The outline is frozen with the RTL.
 
 Each partition's pins sit on its inner edge within 400 um of the die's horizontal centre line
-(y = 1,151.64). This way all four pin groups meet the broadcast hub in the middle of the spine. In the
+(y = 1,159.20). This way all four pin groups meet the broadcast hub in the middle of the spine. In the
 partition's frame (orientation N) that is the west edge up to 390 um from the south edge.
 
 Spine and PHY
 -------------
 
-The PHY sits in the middle of the spine with its south edge on the outline. Its 25 um halo (1,225 to
-1,675, 0 to 525) is kept free of cells, and only the PHY's own signal and supply wires cross it. The
+The PHY sits in the middle of the spine with its south edge on the outline. Its 25 um halo (1,278.68 to
+1,728.68, 0 to 525) is kept free of cells, and only the PHY's own signal and supply wires cross it. The
 halo's sides are closed to routing on Metal1 to Metal5, and its north strip on the horizontal
 layers, so a wire crosses it only straight to a PHY pin. The receive capture, transmit launch and
 PHY register port flops sit in a fence across the PHY's width just north of the halo, and the PHY's
@@ -550,7 +551,7 @@ clock pin is balanced to them.
 
 ``ref_hist`` sits north of the fence and south of the pin groups (below y = 715), with its pins
 facing north, and no partition traffic passes it. The 416.64 um SRAM leaves two side passages of
-41.68 um in the spine. Only the receive word, the transmit word and the PHY register port pass it,
+47.04 and 47.52 um in the spine. Only the receive word, the transmit word and the PHY register port pass it,
 105 signals besides the clock and reset.
 
 Inside a partition
@@ -743,23 +744,23 @@ Sizes and margins
      - 0.049
      - 416.64 x 118.78 um
    * - Partition
-     - 1.415
-     - 1,239.36 x 1,141.56 um, of which 0.544 SRAM
+     - 1.438
+     - 1,251.36 x 1,149.12 um, of which 0.544 SRAM
    * - Spine
-     - 1.187
-     - 515.52 x 2,303.28 um, of which 0.236 PHY and halo and 0.049 SRAM
+     - 1.185
+     - 511.20 x 2,318.40 um, of which 0.236 PHY and halo and 0.049 SRAM
    * - Channels
      - 0.050
-     - 2 x 1,239.36 x 20.16 um
+     - 2 x 1,251.36 x 20.16 um
    * - Die
-     - 6.897
+     - 6.987
      - 4 partitions, spine and channels
 
 In the plan's estimate a partition's free area of 1.326 - 0.544 = 0.782 mm2 held 0.485 mm2 of
-cells, about 18.7 um2 for each of 26,000 cells. At ``LANES`` = 4 the synthesized partition has
-27,794 cells in 0.525 mm2, about 18.9 um2 each, so the free area is 1.415 - 0.544 = 0.851 mm2. Inside a partition the strips are 784.48 um
-wide and stack 692.80 um high, which leaves a port column of 415.52 um and 412.20 um of height for
-the two bands and the halos. The spine's free area of 0.830 mm2 takes the top's 20,000 cells at
+cells, about 18.7 um2 for each of 26,000 cells. At ``LANES`` = 4 the frozen RTL synthesizes to
+28,125 cells in 0.541 mm2, about 19.3 um2 each, so the free area is 1.438 - 0.544 = 0.894 mm2.
+Inside a partition the strips are 784.48 um wide and stack 692.80 um high with a 2 um gap, which
+leaves the 452 um port column and two cell bands of 223.38 um, each with its SRAM pin channels. The spine's free area of 0.830 mm2 takes the top's 20,000 cells at
 about 45%.
 
 A partition has 249 signal ports. At three 0.42 um tracks a pin they take 314 um of the 390 um on
@@ -815,11 +816,30 @@ the following runs.
    * - ``irq``
      - Each interrupt source with its enable, the ``irq`` output and clearing by W1C.
 
-Two more simulations are planned for the first full pass. A scan shift simulation shifts a pattern
-through each chain of the stitched netlist in ``shift`` mode. A short four-state simulation checks
-that no control output of ``rnc_top`` is unknown after reset.
+The ``regs`` and ``history`` runs cover the register map and the history pointer past its sixth
+bit.
+
+Two more simulations run on the routed netlists of both levels. The scan shift simulation
+(``tb/scan_shift_tb.sv``) holds both resets inactive in ``shift`` mode, shifts a random pattern,
+all zeros and all ones through every chain at once, and checks each chain's length and the place
+of each flop against the chain files that layout writes. The four-state reset simulation
+(``tb/reset_x_tb.sv``) starts from unknown values, asserts and releases both resets with the
+clocks running, and checks that every control output of the top, of the partitions and at the
+PHY's inputs is known for 200 cycles after the release.
 
 Mutants run from the first landing whose testbench passes, and survivors get better tests. Coverage
-is measured from RTL freeze on. The layout checks (placement and routing without overflow, the SRAM
-read paths at the slow corner, the grid and static IR drop at each level, and the floorplan targets)
-run with the flow.
+is measured from RTL freeze on, against 90% of lines and branches. The layout checks (placement and
+routing without overflow, the SRAM read paths at the slow corner, the grid and static IR drop at each
+level, and the floorplan targets) run with the flow.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 23a2ab8, the last change that a report asked for (the lanes' operation
+code registered next to each lane, for the partition's setup miss at the slow corner). At
+``LANES`` = 4 the partition's synthesized netlist has 28,125 cells with a standard-cell area of
+541,490 um2. At 62% utilization over the core less the SRAM outlines this gives the partition
+outline of 1,251.36 x 1,149.12 um with a 452 um port column, and from it the die of
+3,013.92 x 2,318.40 um (1.300:1, 6.987 mm2) with a 511.20 um spine and 20.16 um channels, as
+derived under `Floorplan`_. From here on an RTL change needs a reason from a report, a review
+or a failing test, and the outline is changed only with it.

@@ -52,16 +52,16 @@ set sram_register_depth 40.0
 # Floorplan: outline
 # The width is the strips plus the port column. The height follows from the standard-cell
 # area at the utilization target, counted over the core less the SRAM outlines. The cell
-# area is that of the synthesized netlist at LANES = 4. The port column is as wide as keeps
+# area is that of the frozen RTL synthesized at LANES = 4. The port column is as wide as keeps
 # the spine of the 1.3:1 die at 500 um or more under the 7 mm2 cap.
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set die_margin_x 4.8
 set die_margin_y 3.78
-set port_column_width 440.0
+set port_column_width 452.0
 set utilization_target 0.62
-set cell_area_um2 524900.0
+set cell_area_um2 541490.0
 
 # Floorplan: tracks
 # Cell pins sit on a 0.48 um by 0.42 um grid, so Metal1 to Metal5 take that grid
@@ -136,11 +136,16 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set hold_margin 0.08
 
+# Limits keep a margin for the sign-off's slow extraction, whose capacitance is 12% above this
+# flow's.
+set cap_margin 15
+set slew_margin 10
+
 # Routing
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
 set antenna_margin 10
-set routed_setup_margin 0.1
+set routed_setup_margin 0.3
 set routed_hold_margin 0.03
 
 # Final views
