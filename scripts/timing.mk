@@ -30,12 +30,15 @@ FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/port_clocks_report.tcl
 .PHONY: flat-timing check-flat-timing check-port-clocks check-timing-cases FORCE
 flat-timing: $(FLAT_SUMMARIES)
 
+# The sign-off names each SPEF after its corner's libraries
+FLAT_SPEF_slow ?= slow_1p08V_125C
+FLAT_SPEF_fast ?= fast_1p32V_m40C
+flat_spef = $(if $(filter spef,$(FLAT_PARASITICS)),$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_$(1)).spef $(FLAT_PARTITION_PARASITICS)/$(FLAT_SPEF_$(1)).spef)
+
 # One session per mode and corner
 # Each run keeps the names of its inputs in a file that changes only when they do, so that a
 # run on other inputs is never taken for this one. The old summary goes first, so that a
 # session that fails never leaves one behind.
-flat_spef = $(if $(filter spef,$(FLAT_PARASITICS)),$(FLAT_TOP_PARASITICS)/$(1).spef $(FLAT_PARTITION_PARASITICS)/$(1).spef)
-
 define flat_run
 $(FLAT_DIR)/$(1)_$(2)/inputs.txt: FORCE
 	@mkdir -p $$(@D)
