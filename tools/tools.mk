@@ -92,18 +92,21 @@ sim-four-state:
 	  && ! grep -q 'BENCH FAIL' build/four_state/run.log
 
 # Equivalence of a level's final netlist with its RTL. The scan outputs carry the chains in the
-# netlist and are tied low in the RTL, so they leave both sides; scan_en is held at 0. The rule
+# netlist and are tied low in the RTL, so they leave both sides, and the partitions' scan inputs,
+# which the top's chains drive, are tied low in the netlist's copy as in the RTL; scan_en is held
+# at 0. The rule
 # checks what the flow last wrote and never starts the flow itself.
 REF_SOURCES_rnc_partition = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*.sv))
 REF_SOURCES_rnc_top = $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/partition/*.sv) $(wildcard rtl/top/*.sv))
 REF_OPTIONS_rnc_top = --blackbox rnc_partition
+SCAN_OPTIONS_rnc_top = --tie-block-input rnc_partition.scan_in
 
 build/%/equiv_final/verdict.txt: FORCE
 	test -s build/$*/final.v
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS_$*)) $(REF_OPTIONS_$*) --remove-port scan_out \
 	  -o $(@D)/in/reference.v $(REF_SOURCES_$*) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
-	python3 scripts/drop_output_ports.py build/$*/final.v $* $(@D)/in/final.v --port scan_out
+	python3 scripts/netlist_without_scan.py build/$*/final.v $* $(@D)/in/final.v --port scan_out $(SCAN_OPTIONS_$*)
 	cp -r build/$*/stages $(@D)/in/
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
