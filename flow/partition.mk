@@ -53,7 +53,8 @@ $(PART_DIR)/6_cts.md5: $(PART_DIR)/5_place.md5 $(sort $(PART_SDC_FILES)) $(PART_
 	$(part_checksum)
 $(PART_DIR)/7_grt.md5: $(PART_DIR)/6_cts.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_grt.tcl FORCE
 	$(part_checksum)
-$(PART_DIR)/8_route.md5: $(PART_DIR)/7_grt.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_route.tcl FORCE
+$(PART_DIR)/8_route.md5: $(PART_DIR)/7_grt.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_route.tcl \
+  scripts/scale_rcx_capacitance.py FORCE
 	$(part_checksum)
 $(PART_DIR)/final.md5: $(PART_DIR)/8_route.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_final.tcl FORCE
 	$(part_checksum)
@@ -80,7 +81,14 @@ $(PART_DIR)/6_cts.odb: $(PART_DIR)/6_cts.md5 | $(PART_DIR)/5_place.odb
 	$(PART_ENV) $(PNR) flow/partition_cts.tcl > $(PART_DIR)/6_cts.log 2>&1 || { tail -30 $(PART_DIR)/6_cts.log; exit 1; }
 $(PART_DIR)/7_grt.odb: $(PART_DIR)/7_grt.md5 | $(PART_DIR)/6_cts.odb
 	$(PART_ENV) $(PNR) flow/partition_grt.tcl > $(PART_DIR)/7_grt.log 2>&1 || { tail -30 $(PART_DIR)/7_grt.log; exit 1; }
-$(PART_DIR)/8_route.odb: $(PART_DIR)/8_route.md5 | $(PART_DIR)/7_grt.odb
+# Extraction rules of the sign-off's slow corner, whose capacitance is 12% above the platform's
+PART_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+PART_SLOW_RC_SCALE ?= 1.12
+$(PART_DIR)/rcx_slow.rules: scripts/scale_rcx_capacitance.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scale_rcx_capacitance.py $(PART_RCX_RULES) $(PART_SLOW_RC_SCALE) $@
+
+$(PART_DIR)/8_route.odb: $(PART_DIR)/8_route.md5 $(PART_DIR)/rcx_slow.rules | $(PART_DIR)/7_grt.odb
 	$(PART_ENV) $(PNR) flow/partition_route.tcl > $(PART_DIR)/8_route.log 2>&1 || { tail -30 $(PART_DIR)/8_route.log; exit 1; }
 $(PART_DIR)/final.gds: $(PART_DIR)/final.md5 | $(PART_DIR)/8_route.odb
 	$(PART_ENV) $(PNR) flow/partition_final.tcl > $(PART_DIR)/final.log 2>&1 || { tail -30 $(PART_DIR)/final.log; exit 1; }

@@ -26,12 +26,13 @@ detailed_route -output_drc $results_dir/8_route_drc.rpt -bottom_routing_layer [l
 
 # Repair on extracted parasitics
 # Extraction reads long nets in the bands between the SRAM strips slower than the global
-# routes did, so setup is repaired again on the routed design and the changed nets rerouted.
-# The sign-off times the slow corner with 12% more wire capacitance than this extraction, which
-# the margins allow for.
+# routes did, so setup, hold and the limits are repaired again on the routed design and the
+# changed nets rerouted. The repair extracts with the sign-off's slow-corner capacitance, 12%
+# above the platform's rules, and keeps a larger hold margin since that capacitance also
+# slows the early paths that the fast corner times with less.
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -design_args [list -cap_margin $cap_margin -slew_margin $slew_margin] \
+  -extract_args [list -ext_model_file $results_dir/rcx_slow.rules] \
+  -design_args [list -cap_margin $routed_limit_margin -slew_margin $routed_limit_margin] \
   -route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
 
 set faults [check_wiring]

@@ -146,7 +146,8 @@ set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
 set antenna_margin 10
 set routed_setup_margin 0.3
-set routed_hold_margin 0.03
+set routed_hold_margin 0.08
+set routed_limit_margin 5
 
 # Final views
 set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
