@@ -59,3 +59,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout after synthesis"
+
+# The extra rules of the kit's deck are left out, as a release leaves them out on a design of over
+# 10,000 cells, since they take over an hour on this die
+[decks]
+extra_rules = false
