@@ -40,11 +40,48 @@ lib = { slow = "build/rnc_partition/rnc_partition_slow.lib", typical = "build/rn
 name = ["line_p", "line_n"]
 reason = "the two-wire audio bus line pins go straight to the PHY's line pins and carry no digital timing"
 
+# The raw core reset also enters each partition, whose own reset synchronizer releases it there;
+# the partition's sign-off checks that synchronizer
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_part0.core_rst_n", "u_part1.core_rst_n", "u_part2.core_rst_n", "u_part3.core_rst_n"]
+modes = ["func"]
+reason = "the raw core reset enters each partition, and the partition's own reset synchronizer releases it"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset is released into the APB domain through that domain's own reset synchronizer (u_core_up_sync)"
+
+# Register access handshake between the two clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req", "u_cdc.ack", "u_cdc.core_idle"]
+reason = "the request, acknowledge and idle levels of the register access, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.req_write", "u_cdc.req_addr", "u_cdc.req_wdata", "u_cdc.req_tag"]
+reason = "the request's payload stays still from the request until the access ends, and the core side captures it once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.acc_rdata_held", "u_cdc.acc_err_held", "u_cdc.ack_tag"]
+reason = "the answer's data, error and tag stay still while the acknowledge is high, and the APB side takes them once it sees the synchronized acknowledge"
+
+# APB byte addresses
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the APB address bits 1:0 are ignored, as the interface specifies"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
