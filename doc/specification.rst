@@ -600,7 +600,10 @@ Floorplan hand-off
 The floorplan handed to the SoC is a DEF file that gives the die area, the fixed pins, the PHY as a
 fixed component with its halo, and the routing blockages of the halo (DEF language reference,
 sections Components, Pins and Blockages). The PHY's halo is written as 25 um on its west, east and
-north sides and 0 on the south, where it meets the outline.
+north sides and 0 on the south, where it meets the outline. The four partitions are fixed
+components too. ``make handoff`` writes it as ``build/handoff/rnc_top_floorplan.def`` with
+``scripts/write_soc_floorplan.py``, which reads the file back before keeping it, beside the GDS,
+LEF, Liberty (three corners), netlist, SPEF and mode SDCs of each level and the PHY's views.
 
 Power
 =====
