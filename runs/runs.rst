@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is a run that decided something; its record is the file named in the first
-column. WNS and TNS are setup figures at the slow corner (placement: ideal clocks). Hold
-is not judged before the clock tree. DRC counts are those of the router, and no run has
-reached detailed routing yet.
+column. WNS and TNS are setup figures at the slow corner (placement: ideal clocks; from r08 on,
+the sign-off's or the router's extraction as the row says). Hold is the worst hold slack at the
+fast corner, and is not judged before the clock tree. DRC counts are those of the router, and
+from r10 on also the sign-off's DRC. ``runs/signoff.csv`` holds the figures of the last
+recorded sign-off run of each level, written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,43 @@ reached detailed routing yet.
      - n/a
      - n/a
      - n/a
+   * - r08_first_full_pass
+     - bffa1cd
+     - rnc_partition
+     - full sign-off, stopped before DRC
+     - -0.215 (sign-off)
+     - -1.204
+     - met
+     - 0
+     - 0
+     - 1.415 mm2
+   * - r08_first_full_pass
+     - bffa1cd
+     - rnc_top
+     - detailed routing
+     - +0.27 (router's extraction)
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 6.897 mm2
+   * - r09_partition_signoff
+     - 25d27f8
+     - rnc_partition
+     - full sign-off, stopped before DRC
+     - met (sign-off)
+     - 0
+     - met
+     - 0
+     - 0
+     - 1.438 mm2
+   * - r10_signoff_both_levels
+     - dda8a77
+     - rnc_partition
+     - full sign-off
+     - +0.510 (sign-off)
+     - 0
+     - +0.073
+     - 0
+     - 0 (sign-off DRC clean)
+     - 1.438 mm2, 707,872 um2 cells
