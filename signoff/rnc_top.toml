@@ -84,10 +84,10 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word, so the APB address bits 1:0 are ignored, as the interface specifies"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added in layout after synthesis"
+reason = "scan flops and chains are added in layout after synthesis; the top's chains drive the partitions' scan inputs, which the RTL ties low and which the partitions read only while scan_en is high"
 
 # The extra rules of the kit's deck are left out, as a release leaves them out on a design of over
 # 10,000 cells, since they take over an hour on this die
