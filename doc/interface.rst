@@ -122,7 +122,8 @@ Top-level ports
      - 9
      - both
      - 0
-     - Chain outputs, tied low in the RTL
+     - Chain outputs, tied low in the RTL. In the layout each carries its chain's last flop,
+       which has a reset, so it is 0 after reset and follows that flop in ``func``
    * - ``line_p``, ``line_n``
      - inout
      - 1 each
@@ -571,7 +572,8 @@ Data outputs that are valid only with a strobe have no reset.
      - out
      - 2
      - 0
-     - Chain outputs, tied low in the RTL
+     - Chain outputs, tied low in the RTL. In the layout each carries its chain's last flop,
+       which has a reset
 
 Broadcast
 ---------
