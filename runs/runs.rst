@@ -161,3 +161,13 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - 0
      - 0 (sign-off DRC clean)
      - 1.438 mm2, 707,872 um2 cells
+   * - r10_signoff_both_levels
+     - be8302e
+     - rnc_top
+     - full sign-off, 17 checks passed when recorded
+     - met, 45 items (sign-off)
+     - 0
+     - met
+     - 0
+     - 0 (router); sign-off DRC not finished
+     - 6.987 mm2

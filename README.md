@@ -8,50 +8,66 @@ the registers and the output stage, and four identical hardened partitions (`rnc
 four lanes of 16x32 multiply-accumulate and four SRAMs each) that serve two speakers apiece.
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). The RTL is frozen at commit 23a2ab8.
 
-![Top level after placement](doc/images/rnc_top_placed.png)
+![Top level after routing](doc/images/rnc_top_routed.png)
 
-The top level after placement: the four partitions (N, FN, S, FS) round the spine, the PHY at
-the south edge with its halo and the receive and transmit fence, and the history SRAM north of
-it (run r06, commit b8d793a).
+The routed top level: the four partitions (N, FN, S, FS, drawn as their abstracts) round the
+spine, the top's signal wires on Metal2 to Metal5 in the spine and the channels, and the PHY at
+the south edge in its halo (`make images`, commit dda8a77).
 
 ## Targets and results
 
-Figures are from the runs in [runs/](runs/runs.rst). Timing so far is from placement with
-ideal clocks, at the slow corner with 5% derates and 0.24 ns setup uncertainty.
+Figures are from the runs in [runs/](runs/runs.rst): the partition's full sign-off run r10 and
+the top's first full sign-off run r10, both on the layout of commit dda8a77 (the frozen RTL), and
+flat timing on their outputs. The top's run had not finished every check at landing. Timing is
+at the slow corner (1.08 V, 125 C) with 5% derates and 0.24 ns setup uncertainty, and hold also
+at the fast corner with 0.05 ns.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8 ns, placed WNS no worse than -0.4 ns | +0.669 ns placed, +0.670 ns on global routes | r06, 2ab091a |
-| Core clock, top | 8 ns, placed WNS no worse than -0.4 ns | +0.20 ns placed, +0.65 ns on global routes | r06, b8d793a |
-| PHY interface at placement | met at both corners in flat timing | +1.90 ns receive, +1.74 ns transmit, +1.91 ns register port, +0.20 ns reset to the PHY (slow, placement) | r06, b8d793a |
-| Anti-noise latency | at most 290 cycles | 28 cycles | sign-off bench check, workload run, 6994546 |
-| Cycles a sample | at most 31,250 | 2,653 | sign-off bench check, workload run, 6994546 |
-| Die | 1.3:1, at most 7 mm2 | 2,994.24 x 2,303.28 um, 6.897 mm2, 1.300:1 | r06, b8d793a |
-| Partition utilization | 62% at RTL freeze | 62.9% of the synthesized netlist (76.9% placed) | r06, 2ab091a |
-| Channels between partitions | at most 40 um | 20.16 um | r06, b8d793a |
-| PHY keep-out | no cell in its 25 um halo | none (floorplan check) | r06, b8d793a |
-| Partition cells | about 26,000 | 27,598 (26,757 without buffers at commit a807e00) | r02, r06 |
-| Static IR drop | 1.5% a level, 2% at the PHY pins | not measured yet | |
-| Setup and hold with extracted parasitics, both corners | no violation | not run yet | |
+| Core clock, partition | 8 ns, setup and hold met in every mode and corner | setup +0.510 ns, hold +0.073 ns | r10, partition sign-off |
+| Core clock, top | 8 ns, setup and hold met in every mode and corner | setup and hold met in all 45 items (both modes, three corners) | r10, top sign-off |
+| Flat timing across both levels | met in both modes at both corners | setup +0.123 ns (slow), hold +0.060 ns (fast), every mode and corner met | r10, `make flat-timing` |
+| PHY interface in flat timing | met at both corners | setup +0.184 ns (slow), hold +0.150 ns (fast), 106 pins timed | r10, `make flat-timing` |
+| Port registers across levels | within 500 ps of the mean clock arrival | 257 ps skew at slow, 83 ps at fast; insertion 2.63 ns (slow), 1.10 ns (fast) | r10, `make check-port-clocks` |
+| Anti-noise latency | at most 290 cycles | 28 cycles | sign-off bench check, workload run |
+| Cycles a sample | at most 31,250 | 2,653 | sign-off bench check, workload run |
+| Die | 1.3:1, at most 7 mm2 | 3,013.92 x 2,318.40 um, 6.987 mm2, 1.300:1 | RTL freeze |
+| Partition utilization | 62% at RTL freeze | 62.0% of the synthesized netlist (541,490 um2), 88.3% placed with scan, tree and repair | RTL freeze, r10 |
+| Channels between partitions | at most 40 um | 20.16 um | r10, `make check-channels` |
+| PHY keep-out | no cell in its 25 um halo | none of 158,067 components | r10, `make check-keepout` |
+| Static IR drop, partition | 1.5% | 0.09% (1.09 mV) | r10, partition sign-off |
+| Static IR drop, top | 1.5% | not measured: the top's run had not reached it at landing | r10, top sign-off |
+| Static IR drop at the PHY supply pins | 2% | not measured: the check reads the top's IR report | `make check-phy-ir` |
+| Scan chains | every chain shifts | 9 chains of 92 to 3,867 flops shift a pattern, zeros and ones | `make sim-scan-shift` |
+| Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | `make sim-reset-x` |
+| Coverage | 90% of lines and branches | met at both levels | sign-off coverage check |
+| Partition cells | about 26,000 | 28,121 synthesized, 34,868 placed | r10 |
 
 ## What is closed and what is open
 
-Closed: the specification and review table, the model and the self-checking bench, the full
-RTL of both levels, the PHY views, the constraints of both modes, and placement of both levels
-at full size within the placement target. CI runs the sign-off's lock, design, bench and mutant
-checks on both levels, the flow through placement, the sign-off's early constraint checks on
-both placed levels and the floorplan checks.
+Closed: both levels at full size through scan stitching, clock trees, routing, antenna repair,
+fill and GDS, with the partition's LEF and timing views written from its routed database. The
+partition's full sign-off run passes every check but mutants and the run record, which was then
+written with `--record` (r10). Flat
+timing across both levels closes in both modes at both corners, the PHY interface included. The
+scan shift and four-state reset simulations pass on the routed netlists, and the RTL is frozen
+(commit 23a2ab8) with the outline that 62% utilization gives. CI runs the flow through detailed
+routing at both levels, proves both final netlists equal to the RTL, runs the sign-off's
+lock, design, bench, mutants and coverage checks and its routed checks, and the own checks'
+bad cases.
 
-Open: the mutant checks, which catch 25 of 30 mutants at the top and 24 of 30 at the partition
-level against a bar of 26 (commit 850c381). Reading each survivor against the RTL found none that
-changes a port with a fault-free SRAM model (signoff/pending says why for each kind), but that is
-not proved. Also open: clock trees, routing, GDS, the full sign-off run, flat timing across the
-levels, scan stitching and its shift simulation, coverage and RTL freeze.
-The partition's placement still overflows global routing by 1,420 tracks beside its
-back-to-back SRAM strips. The items that fail now are listed with their figures in
-[signoff/pending](signoff/pending). The design is not signed off.
+Open: the top's first full sign-off run (r10) had passed 17 checks, among them slack in every
+mode and corner, electrical, clocks, routing, coverage and gate simulation, when this landed; its
+mutants, power, static IR drop, DRC, LVS, macros, levels and run record had not finished, so
+the top's IR figure and the drop at the PHY's supply pins are not measured yet. Its structure,
+crossings and equivalence misses were faults of the configuration, mended and passed again with
+`--only` (commits 1026a9a, 6619de0). The mutant bars are missed at both levels (top 25 of 30,
+partition 23 of 30, bar 26); reading each survivor against the RTL found none that changes a port with a fault-free
+SRAM model, which is not a proof. The sign-off's extraction check counts the line pins, which
+meet the PHY's pins by abutment, as unrouted; that row starts with 'tool:'. Every open item
+stands with its figure in [signoff/pending](signoff/pending). The design is not signed off.
 
 ## Building and testing
 
@@ -61,17 +77,21 @@ platform files in `$FLOW_HOME`. The test command, which CI runs, is
 
     make ci
 
-`make synth`, `make place`, `make images` and `make check` run the single steps; `build/` holds
-every result, and each stage is redone only when the content of its inputs changes.
+`make route` takes both levels to GDS, `make images` draws the pictures, `make check` runs the
+floorplan checks, `make handoff` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
+SDC of each level, the PHY's views and the SoC floorplan DEF) into `build/handoff/`, and
+`make signoff` rebuilds both levels from a clean build, runs the sign-off command on each level
+and then the project's own checks (`scripts/signoff_steps.sh`). `build/` holds every result, and
+each stage is redone only when the content of its inputs changes.
 
 | Folder | Holds |
 |---|---|
 | rtl/ | RTL: common wrappers, the partition, the top |
-| model/, tb/ | reference model and testbench |
+| model/, tb/ | reference model, testbench, scan shift and reset benches |
 | views/ | PHY abstract, timing views and simulation model, with their generators |
 | constraints/ | SDC by level, mode, clock and interface |
 | flow/ | layout scripts, one a stage, and their make rules |
 | tools/ | everything that names the tools: synthesis script, make includes, versions |
 | signoff/ | sign-off configuration, locked limits and open items |
-| scripts/, tests/cases/ | floorplan checks and their bad cases, CI steps |
-| runs/ | table of runs and their records |
+| scripts/, tests/cases/ | own checks, flat timing, CI and sign-off steps, and the bad cases |
+| runs/ | table of runs, their records and the recorded sign-off figures |
