@@ -13,12 +13,16 @@ TOP_SRAM_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_25
 TOP_PHY_LEF ?= views/abus_phy.lef
 TOP_PARTITION_LEF ?= build/rnc_partition/rnc_partition.lef
 SOC_FLOORPLAN ?= $(CHECKS_DIR)/rnc_top_floorplan.def
+TOP_GDS ?= build/rnc_top/final.gds
+KLAYOUT ?= klayout
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+ANTENNA_THREADS ?= 2
 
 TOP_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_PHY_LEF) $(TOP_PARTITION_LEF)
 TOP_LEF_OPTIONS = $(addprefix --lef ,$(TOP_LEFS))
 CASE_CELL_LEF_OPTIONS = --lef $(TOP_TECH_LEF) --lef $(TOP_CELL_LEF) --lef $(TOP_PHY_LEF)
 
-.PHONY: check-channels check-keepout check-phy-ir check-own-cases soc-floorplan
+.PHONY: check-channels check-keepout check-phy-ir check-strict-antenna check-own-cases soc-floorplan
 
 # Checks
 # Each check's log stays in the build directory and is shown, and the rule ends with its exit status.
@@ -37,6 +41,12 @@ check-phy-ir:
 	$(call run_check,phy_ir,$(PYTHON) scripts/check_phy_ir.py \
 	  --power VDD $(TOP_IR_DIR)/VDD.voltage.csv --ground VSS $(TOP_IR_DIR)/VSS.voltage.csv)
 
+# The kit's antenna deck without credit for drivers that only a higher metal joins, on the whole top GDS
+# with the partitions inside (about 30 minutes)
+check-strict-antenna:
+	$(call run_check,strict_antenna,$(PYTHON) scripts/check_strict_antenna.py $(TOP_GDS) --top rnc_top \
+	  --work $(CHECKS_DIR)/strict_antenna --threads $(ANTENNA_THREADS) --klayout $(KLAYOUT))
+
 # Bad cases
 # A case passes only when its check exits with 1 and prints exactly the expected FAIL lines.
 define bad_case
@@ -45,7 +55,8 @@ define bad_case
 	grep '^FAIL' $(CHECKS_DIR)/$(1).log | diff tests/cases/$(1).expected -
 endef
 
-OWN_CASES = channels_wide keepout_cells phy_ir_drop phy_ir_unparsed phy_ir_missing phy_ir_corner
+OWN_CASES = channels_wide keepout_cells phy_ir_drop phy_ir_unparsed phy_ir_missing phy_ir_corner \
+  antenna_plate antenna_missing
 .PHONY: $(addprefix case-,$(OWN_CASES))
 
 check-own-cases: $(addprefix case-,$(OWN_CASES))
@@ -73,6 +84,17 @@ case-phy_ir_missing:
 case-phy_ir_corner:
 	$(call bad_case,phy_ir_corner,$(PYTHON) scripts/check_phy_ir.py \
 	  --power VDD tests/cases/phy_ir_corner_VDD.voltage.csv --ground VSS tests/cases/phy_ir_good_VSS.voltage.csv)
+
+case-antenna_plate:
+	@mkdir -p $(CHECKS_DIR)/antenna_plate
+	$(KLAYOUT_PYTHON) tests/cases/antenna_plate.py $(CHECKS_DIR)/antenna_plate/antenna_plate.gds
+	$(call bad_case,antenna_plate,$(PYTHON) scripts/check_strict_antenna.py $(CHECKS_DIR)/antenna_plate/antenna_plate.gds \
+	  --top antenna_plate --work $(CHECKS_DIR)/antenna_plate --threads 1 --klayout $(KLAYOUT))
+
+# The GDS of this case does not exist.
+case-antenna_missing:
+	$(call bad_case,antenna_missing,$(PYTHON) scripts/check_strict_antenna.py tests/cases/antenna_missing.gds \
+	  --top antenna_missing --work $(CHECKS_DIR)/antenna_missing --threads 1 --klayout $(KLAYOUT))
 
 # SoC floorplan
 # The writer reads the floorplan back in OpenROAD and keeps it only when the database matches.

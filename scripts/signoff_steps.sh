@@ -32,6 +32,7 @@ step "partition utilization and floorplan" make part_check top_check
 step "channels between partitions" make check-channels
 step "PHY keep-out" make check-keepout
 step "static IR drop at the PHY supply pins" make check-phy-ir
+step "antenna ratios by layer in the top GDS" make check-strict-antenna
 step "flat timing" make flat-timing check-flat-timing
 step "skew and insertion at port registers" make check-port-clocks
 step "scan shift through every chain" make sim-scan-shift
