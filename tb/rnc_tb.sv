@@ -644,7 +644,7 @@ module rnc_tb;
       core_in_reset = 1'b0;
     endtask
 
-    // Until the init after a reset or BIST has zeroed the memories
+    // Until the init after a core reset has zeroed the memories. STATUS reads 0x2 until then
     task wait_init();
       logic [31:0] status;
       bit error;
@@ -654,6 +654,9 @@ module rnc_tb;
         apb_cycles(10);
         apb_read(ADDR_STATUS, status, error);
         polls++;
+        if (!error && status != 32'h2 && status != 32'h0) begin
+          fail($sformatf("STATUS %h during the init after a core reset, expected 2 or 0", status));
+        end
         if (polls > 2000) begin
           fail("init never finished");
           finish_run();
@@ -1464,6 +1467,7 @@ module rnc_tb;
       logic [31:0] status;
       logic [31:0] data;
       bit error;
+      int polls;
       start_up();
       configure(15'h0100, 5'd0, 1'b1);
       load_sparse(2, 26);
@@ -1502,6 +1506,28 @@ module rnc_tb;
       load_sparse(2, 26);
       quick_frames(2);
       write_reg(ADDR_IRQ_PENDING, 32'h8);
+
+      // A core reset in the init that follows BIST ends BIST_BUSY with it
+      wait_idle();
+      write_reg(ADDR_BIST_CTRL, 32'h1);
+      polls = 0;
+      do begin
+        apb_read(ADDR_STATUS, status, error);
+        polls++;
+        if (error || (status != 32'h4 && status != 32'h6)) begin
+          fail($sformatf("STATUS %h during BIST, expected 4 or 6", status));
+        end
+        if (polls > 5000) begin
+          fail("the init after BIST never started");
+          finish_run();
+        end
+      end while (status != 32'h6);
+      assert_core_reset();
+      core_cycles(10);
+      release_core_reset();
+      wait_init();
+      check_reg(ADDR_BIST_STATUS);
+      check_reg(ADDR_IRQ_PENDING);
 
       // A START during the init after a core reset is held until the init ends
       wait_idle();
