@@ -171,3 +171,23 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - 0
      - 0 (router); sign-off DRC not finished
      - 6.987 mm2
+   * - r11_top_signoff
+     - 1b72350
+     - rnc_partition
+     - full sign-off
+     - +0.510 (sign-off)
+     - 0
+     - +0.073
+     - 0
+     - 0 (sign-off DRC clean)
+     - 1.438 mm2, 707,872 um2 cells
+   * - r11_top_signoff
+     - 647b0de to 88b315f
+     - rnc_top
+     - full sign-off stopped after 23 checks, the rest with ``--only``; DRC and LVS not finished
+     - +0.203 (sign-off)
+     - 0
+     - +0.080
+     - 0
+     - 0 (router); sign-off DRC not finished
+     - 6.987 mm2

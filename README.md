@@ -18,16 +18,16 @@ the south edge in its halo (`make images`, commit dda8a77).
 
 ## Targets and results
 
-Figures are from the runs in [runs/](runs/runs.rst): the partition's full sign-off run r10 and
-the top's first full sign-off run r10, both on the layout of commit dda8a77 (the frozen RTL), and
-flat timing on their outputs. The top's run had not finished every check at landing. Timing is
-at the slow corner (1.08 V, 125 C) with 5% derates and 0.24 ns setup uncertainty, and hold also
-at the fast corner with 0.05 ns.
+Figures are from the runs in [runs/](runs/runs.rst) on the layout of commit dda8a77 (the frozen
+RTL): the partition's whole sign-off runs r10 and r11, the top's sign-off runs r10 and r11 (a
+whole run stopped after 23 checks, and the rest with `--only`), flat timing and the own checks.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.24 ns setup uncertainty, and
+hold also at the fast corner with 0.05 ns. The layout pictures are of the same commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8 ns, setup and hold met in every mode and corner | setup +0.510 ns, hold +0.073 ns | r10, partition sign-off |
-| Core clock, top | 8 ns, setup and hold met in every mode and corner | setup and hold met in all 45 items (both modes, three corners) | r10, top sign-off |
+| Core clock, top | 8 ns, setup and hold met in every mode and corner | setup +0.203 ns, hold +0.080 ns, met in all 45 items (both modes, three corners) | r11, top sign-off |
 | Flat timing across both levels | met in both modes at both corners | setup +0.123 ns (slow), hold +0.060 ns (fast), every mode and corner met | r10, `make flat-timing` |
 | PHY interface in flat timing | met at both corners | setup +0.184 ns (slow), hold +0.150 ns (fast), 106 pins timed | r10, `make flat-timing` |
 | Port registers across levels | within 500 ps of the mean clock arrival | 257 ps skew at slow, 83 ps at fast; insertion 2.63 ns (slow), 1.10 ns (fast) | r10, `make check-port-clocks` |
@@ -38,8 +38,9 @@ at the fast corner with 0.05 ns.
 | Channels between partitions | at most 40 um | 20.16 um | r10, `make check-channels` |
 | PHY keep-out | no cell in its 25 um halo | none of 158,067 components | r10, `make check-keepout` |
 | Static IR drop, partition | 1.5% | 0.09% (1.09 mV) | r10, partition sign-off |
-| Static IR drop, top | 1.5% | not measured: the top's run had not reached it at landing | r10, top sign-off |
-| Static IR drop at the PHY supply pins | 2% | not measured: the check reads the top's IR report | `make check-phy-ir` |
+| Static IR drop, top | 1.5% | 0.068% on VDD, 0.040% on VSS, at 78.17 mW | r11, top sign-off `--only power,ir` |
+| Static IR drop at the PHY supply pins | 2% | 0.036% on VDD, 0.039% on VSS | r11, `make check-phy-ir` |
+| Antennas across the partitions' edges | none in the top GDS | none in 31 rules, with no credit for drivers joined on a higher metal | r11, `make check-strict-antenna` |
 | Scan chains | every chain shifts | 9 chains of 92 to 3,867 flops shift a pattern, zeros and ones | `make sim-scan-shift` |
 | Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | `make sim-reset-x` |
 | Coverage | 90% of lines and branches | met at both levels | sign-off coverage check |
@@ -49,25 +50,31 @@ at the fast corner with 0.05 ns.
 
 Closed: both levels at full size through scan stitching, clock trees, routing, antenna repair,
 fill and GDS, with the partition's LEF and timing views written from its routed database. The
-partition's full sign-off run passes every check but mutants and the run record, which was then
-written with `--record` (r10). Flat
-timing across both levels closes in both modes at both corners, the PHY interface included. The
-scan shift and four-state reset simulations pass on the routed netlists, and the RTL is frozen
-(commit 23a2ab8) with the outline that 62% utilization gives. CI runs the flow through detailed
-routing at both levels, proves both final netlists equal to the RTL, runs the sign-off's
-lock, design, bench, mutants and coverage checks and its routed checks, and the own checks'
-bad cases.
+partition's second whole sign-off run (r11) passes every check but mutants and its run record,
+whose row lacked 7 figures that have been written since: setup +0.510 ns, hold +0.073 ns, DRC and
+LVS clean. The top's second whole run passed 23 checks before it was stopped, among them slack in
+all 45 mode and corner items, electrical, clocks, routing, antennas, equivalence, gate simulation
+and coverage; power, static IR drop, the edited bench's function checks and the run record then
+passed with `--only` (r11). Flat timing across both levels closes in both modes at both corners,
+the PHY interface included. The PHY's supply pins drop 0.04%, the strict antenna check finds
+nothing in the top GDS, the scan shift and four-state reset simulations pass on the routed
+netlists, and the RTL is frozen (commit 23a2ab8) with the outline that 62% utilization gives. CI
+runs the flow through detailed routing at both levels, proves both final netlists equal to the
+RTL, runs the sign-off's lock, design, bench, mutants and coverage checks and its routed checks,
+and the own checks' bad cases.
 
-Open: the top's first full sign-off run (r10) had passed 17 checks, among them slack in every
-mode and corner, electrical, clocks, routing, coverage and gate simulation, when this landed; its
-mutants, power, static IR drop, DRC, LVS, macros, levels and run record had not finished, so
-the top's IR figure and the drop at the PHY's supply pins are not measured yet. Its structure,
-crossings and equivalence misses were faults of the configuration, mended and passed again with
-`--only` (commits 1026a9a, 6619de0). The mutant bars are missed at both levels (top 25 of 30,
-partition 23 of 30, bar 26); reading each survivor against the RTL found none that changes a port with a fault-free
-SRAM model, which is not a proof. The sign-off's extraction check counts the line pins, which
-meet the PHY's pins by abutment, as unrouted; that row starts with 'tool:'. Every open item
-stands with its figure in [signoff/pending](signoff/pending). The design is not signed off.
+Open: the top's DRC and LVS have no result. The DRC runs in the sign-off's own process on the
+whole top GDS, four partitions included, and had not ended after 2 hours when this landed; the
+top's GDS is so far judged by the router's checker (0 violations), the sign-off's routing and
+antenna checks, the strict antenna check, and the partition's own DRC and LVS. The top's levels
+check stays open because the partition's whole run r11 ended FAIL on its run record. The mutant
+bars are missed at both levels (top 25 of 30, partition 23 of 30, bar 26). Each survivor was read against the RTL and
+tried with the bench, and none changes a top pin with fault-free SRAMs, which is not a proof; the
+bench may not reach inside the design to plant an SRAM fault. The sign-off's extraction check
+counts the line pins, which meet the PHY's pins by abutment, as unrouted, and a wire across the
+shared shape still stops its extraction in version 1.6d; that row starts with 'tool:'. Every
+open item stands with its figure in [signoff/pending](signoff/pending). The design is not signed
+off.
 
 ## Building and testing
 
