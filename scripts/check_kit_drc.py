@@ -9,6 +9,7 @@ and no rule has a marker.
 import argparse
 import glob
 import os
+import re
 import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -71,12 +72,16 @@ def main():
                 failures.append(f"the deck had not ended after {args.timeout} hours (log {log})")
 
     if not failures:
-        # The driver runs the deck in parts, one table at a time; a part that stopped wrote no report
-        for table_log in sorted(glob.glob(os.path.join(run_dir, "*.log"))):
-            if os.path.basename(table_log).startswith("drc_run_"):
-                continue
-            if not os.path.isfile(table_log[:-len(".log")] + ".lyrdb"):
-                failures.append(f"the part of the deck logged in {table_log} wrote no report")
+        # The driver runs the deck in parts, one table of rules each, and merges their reports; a part
+        # that stopped has no closing line in its log
+        table_logs = [path for path in sorted(glob.glob(os.path.join(run_dir, "*.log")))
+                      if not os.path.basename(path).startswith("drc_run_")]
+        if not table_logs:
+            failures.append(f"the driver logged no part of the deck (exit status {status}, log {log})")
+        for table_log in table_logs:
+            with open(table_log, encoding="utf-8", errors="replace") as stream:
+                if not re.search(r"KLayout DRC run for tables '[^']*' completed in", stream.read()):
+                    failures.append(f"the part of the deck logged in {table_log} did not end")
         reports = sorted(glob.glob(os.path.join(run_dir, "*_full.lyrdb")))
         if len(reports) != 1:
             failures.append(f"the driver wrote {len(reports)} merged reports, not one (exit status {status}, log {log})")
