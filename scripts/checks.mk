@@ -17,7 +17,8 @@ TOP_GDS ?= build/rnc_top/final.gds
 KLAYOUT ?= klayout
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 ANTENNA_THREADS ?= 2
-KIT_DRC_PARTS ?= 8
+KIT_DRC_PARTS ?= 6
+KIT_DRC_THREADS ?= 2
 
 TOP_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_PHY_LEF) $(TOP_PARTITION_LEF)
 TOP_LEF_OPTIONS = $(addprefix --lef ,$(TOP_LEFS))
@@ -52,7 +53,7 @@ check-strict-antenna:
 # top, which does not end on a machine of 47 GB (runs/r12)
 check-kit-drc:
 	$(call run_check,kit_drc,$(PYTHON) scripts/check_kit_drc.py $(TOP_GDS) --top rnc_top \
-	  --work $(CHECKS_DIR)/kit_drc --parts $(KIT_DRC_PARTS) --python $(KLAYOUT_PYTHON))
+	  --work $(CHECKS_DIR)/kit_drc --parts $(KIT_DRC_PARTS) --threads $(KIT_DRC_THREADS) --python $(KLAYOUT_PYTHON))
 
 # Bad cases
 # A case passes only when its check exits with 1 and prints exactly the expected FAIL lines.
@@ -63,7 +64,7 @@ define bad_case
 endef
 
 OWN_CASES = channels_wide keepout_cells phy_ir_drop phy_ir_unparsed phy_ir_missing phy_ir_corner \
-  antenna_plate antenna_missing drc_metal_space drc_missing
+  antenna_plate antenna_missing drc_metal_space drc_offgrid drc_missing
 .PHONY: $(addprefix case-,$(OWN_CASES))
 
 check-own-cases: $(addprefix case-,$(OWN_CASES))
@@ -107,7 +108,13 @@ case-drc_metal_space:
 	@mkdir -p $(CHECKS_DIR)/drc_metal_space
 	$(KLAYOUT_PYTHON) tests/cases/drc_metal_space.py $(CHECKS_DIR)/drc_metal_space/drc_metal_space.gds
 	$(call bad_case,drc_metal_space,$(PYTHON) scripts/check_kit_drc.py $(CHECKS_DIR)/drc_metal_space/drc_metal_space.gds \
-	  --top drc_metal_space --work $(CHECKS_DIR)/drc_metal_space --parts 2 --python $(KLAYOUT_PYTHON))
+	  --top drc_metal_space --work $(CHECKS_DIR)/drc_metal_space --parts 4 --threads 1 --python $(KLAYOUT_PYTHON))
+
+case-drc_offgrid:
+	@mkdir -p $(CHECKS_DIR)/drc_offgrid
+	$(KLAYOUT_PYTHON) tests/cases/drc_offgrid.py $(CHECKS_DIR)/drc_offgrid/drc_offgrid.gds
+	$(call bad_case,drc_offgrid,$(PYTHON) scripts/check_kit_drc.py $(CHECKS_DIR)/drc_offgrid/drc_offgrid.gds \
+	  --top drc_offgrid --work $(CHECKS_DIR)/drc_offgrid --parts 4 --threads 1 --python $(KLAYOUT_PYTHON))
 
 # The GDS of this case does not exist.
 case-drc_missing:
