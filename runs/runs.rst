@@ -191,3 +191,33 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - 0
      - 0 (router); sign-off DRC not finished
      - 6.987 mm2
+   * - r12_top_decks
+     - c44f1a4
+     - rnc_partition
+     - full sign-off, OPEN on mutants alone
+     - +0.510 (sign-off)
+     - 0
+     - +0.073
+     - 0
+     - 0 (sign-off DRC clean)
+     - 1.438 mm2, 707,872 um2 cells
+   * - r12_top_decks
+     - ef6b7c1 to 1c229f5
+     - rnc_top
+     - LVS with ``--only`` (clean); the sign-off's DRC did not end; the kit's deck by its driver
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not ended (sign-off's DRC killed at 49 GB; the kit's deck lost 5 of 37 tables to memory)
+     - 6.987 mm2
+   * - r13_kit_drc
+     - a93cd6f
+     - rnc_top
+     - the kit's deck by its driver, stopped unfinished: 32 of 37 tables ended; extraction tried again
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 50,688 metal1_pin_Offgrid, four for each of the kit's SRAM bit-line drivers; 5 tables without result
+     - 6.987 mm2
