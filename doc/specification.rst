@@ -816,6 +816,11 @@ the following runs.
    * - ``bist``
      - BIST during traffic, its status and interrupt, the zeroing after it, a coefficient access
        that waits for it, and ignored frames.
+   * - ``bist_stuck``
+     - BIST with one cell stuck in every SRAM of one size (``+sram_stuck``, cell 33, bit 7 of
+       each 512x64 SRAM stuck at 1): ``BIST_STATUS`` must hold DONE, FAIL and exactly the fail bits
+       of those SRAMs, after a first and a second run. The stuck cell comes from the benches' own
+       SRAM models (``tb/sram_models.sv``), which otherwise behave as the kit's functional model.
    * - ``irq``
      - Each interrupt source with its enable, the ``irq`` output and clearing by W1C.
 

@@ -1545,6 +1545,68 @@ module rnc_tb;
       finish_checks();
     endtask
 
+    // BIST with one stuck cell in every SRAM of one size, from the SRAM models' plusarg
+    // +sram_stuck=WORDS:BITS:ADDRESS:BIT:VALUE. BIST_STATUS must then hold DONE, FAIL and
+    // the fail bits of exactly those SRAMs (bit 4 ref_hist, bit 5 + 4p + i for SRAM i of
+    // partition p: 0 fxh0, 1 fxh1, 2 taps, 3 spath)
+    task run_bist_stuck();
+      string arg;
+      int words;
+      int bits;
+      int address;
+      int bit_index;
+      int value;
+      logic [16:0] fail_map;
+      logic [31:0] expected;
+      if (!$value$plusargs("sram_stuck=%s", arg) ||
+          $sscanf(arg, "%d:%d:%d:%d:%d", words, bits, address, bit_index, value) != 5) begin
+        fail("bist_stuck needs +sram_stuck=WORDS:BITS:ADDRESS:BIT:VALUE");
+        finish_run();
+      end
+      fail_map = '0;
+      if (words == 256 && bits == 32) begin
+        fail_map[0] = 1'b1;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (words == 512 && bits == 64) begin
+          fail_map[1 + 4 * p +: 3] = 3'b111;
+        end
+        if (words == 256 && bits == 64) begin
+          fail_map[4 + 4 * p] = 1'b1;
+        end
+      end
+      if (fail_map == '0) begin
+        fail($sformatf("sram_stuck=%s names no SRAM of the design", arg));
+        finish_run();
+      end
+      expected = {11'h0, fail_map, 2'b00, 1'b1, 1'b1};
+
+      start_up();
+      write_reg(ADDR_IRQ_ENABLE, 32'hF);
+      check_reg(ADDR_BIST_STATUS);
+      write_reg(ADDR_BIST_CTRL, 32'h1);
+      wait_bist();
+      foreach (models[i]) begin
+        models[i].bist_status = expected;
+      end
+      check_reg(ADDR_BIST_STATUS);
+      check_reg(ADDR_IRQ_PENDING);
+      check_status();
+
+      // A second run finds the same cells, and a start clears the map first
+      write_reg(ADDR_BIST_CTRL, 32'h1);
+      foreach (models[i]) begin
+        models[i].bist_status = '0;
+      end
+      check_reg(ADDR_BIST_STATUS);
+      wait_bist();
+      foreach (models[i]) begin
+        models[i].bist_status = expected;
+      end
+      check_reg(ADDR_BIST_STATUS);
+      finish_checks();
+    endtask
+
     // Pin held low while the source is masked
     task expect_irq_low(int cycles);
       irq_strict_low = 1'b1;
@@ -1815,6 +1877,7 @@ module rnc_tb;
       "diverge":    procedures.run_diverge();
       "frames":     procedures.run_frames();
       "bist":       procedures.run_bist();
+      "bist_stuck": procedures.run_bist_stuck();
       "irq":        procedures.run_irq();
       "regs":       procedures.run_regs();
       "history":    procedures.run_history();
