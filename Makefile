@@ -71,7 +71,7 @@ routed-top:
 
 # Own checks of the targets that the sign-off command does not measure
 own-checks: part_check check-channels check-keepout check-phy-ir flat-timing check-flat-timing check-port-clocks \
-  check-strict-antenna check-kit-drc sim-scan-shift sim-reset-x
+  check-strict-antenna sim-scan-shift sim-reset-x
 
 # Hand-off views
 HANDOFF := build/handoff

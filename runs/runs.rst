@@ -221,3 +221,23 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - 0
      - 50,688 metal1_pin_Offgrid, four for each of the kit's SRAM bit-line drivers; 5 tables without result
      - 6.987 mm2
+   * - r14_stuck_cell
+     - 8c2de49
+     - rnc_partition
+     - full sign-off, OPEN on mutants alone
+     - +0.510 (sign-off)
+     - 0
+     - +0.073
+     - 0
+     - 0 (sign-off DRC clean)
+     - 1.438 mm2, 707,870 um2 cells
+   * - r14_stuck_cell
+     - 8c2de49, 630858a
+     - rnc_top
+     - DRC with ``--only`` (clean, with a swap file); mutants 25 of 30 with the stuck-cell BIST run
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (sign-off DRC clean in 590 rules)
+     - 6.987 mm2

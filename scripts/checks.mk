@@ -17,14 +17,12 @@ TOP_GDS ?= build/rnc_top/final.gds
 KLAYOUT ?= klayout
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 ANTENNA_THREADS ?= 2
-KIT_DRC_PARTS ?= 6
-KIT_DRC_THREADS ?= 2
 
 TOP_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_PHY_LEF) $(TOP_PARTITION_LEF)
 TOP_LEF_OPTIONS = $(addprefix --lef ,$(TOP_LEFS))
 CASE_CELL_LEF_OPTIONS = --lef $(TOP_TECH_LEF) --lef $(TOP_CELL_LEF) --lef $(TOP_PHY_LEF)
 
-.PHONY: check-channels check-keepout check-phy-ir check-strict-antenna check-kit-drc check-own-cases soc-floorplan
+.PHONY: check-channels check-keepout check-phy-ir check-strict-antenna check-own-cases soc-floorplan
 
 # Checks
 # Each check's log stays in the build directory and is shown, and the rule ends with its exit status.
@@ -49,12 +47,6 @@ check-strict-antenna:
 	$(call run_check,strict_antenna,$(PYTHON) scripts/check_strict_antenna.py $(TOP_GDS) --top rnc_top \
 	  --work $(CHECKS_DIR)/strict_antenna --threads $(ANTENNA_THREADS) --klayout $(KLAYOUT))
 
-# The kit's DRC deck on the whole top GDS, by the kit's own driver, in place of the sign-off's DRC of the
-# top, which does not end on a machine of 47 GB (runs/r12)
-check-kit-drc:
-	$(call run_check,kit_drc,$(PYTHON) scripts/check_kit_drc.py $(TOP_GDS) --top rnc_top \
-	  --work $(CHECKS_DIR)/kit_drc --parts $(KIT_DRC_PARTS) --threads $(KIT_DRC_THREADS) --python $(KLAYOUT_PYTHON))
-
 # Bad cases
 # A case passes only when its check exits with 1 and prints exactly the expected FAIL lines.
 define bad_case
@@ -64,7 +56,7 @@ define bad_case
 endef
 
 OWN_CASES = channels_wide keepout_cells phy_ir_drop phy_ir_unparsed phy_ir_missing phy_ir_corner \
-  antenna_plate antenna_missing drc_metal_space drc_offgrid drc_missing
+  antenna_plate antenna_missing
 .PHONY: $(addprefix case-,$(OWN_CASES))
 
 check-own-cases: $(addprefix case-,$(OWN_CASES))
@@ -103,23 +95,6 @@ case-antenna_plate:
 case-antenna_missing:
 	$(call bad_case,antenna_missing,$(PYTHON) scripts/check_strict_antenna.py tests/cases/antenna_missing.gds \
 	  --top antenna_missing --work $(CHECKS_DIR)/antenna_missing --threads 1 --klayout $(KLAYOUT))
-
-case-drc_metal_space:
-	@mkdir -p $(CHECKS_DIR)/drc_metal_space
-	$(KLAYOUT_PYTHON) tests/cases/drc_metal_space.py $(CHECKS_DIR)/drc_metal_space/drc_metal_space.gds
-	$(call bad_case,drc_metal_space,$(PYTHON) scripts/check_kit_drc.py $(CHECKS_DIR)/drc_metal_space/drc_metal_space.gds \
-	  --top drc_metal_space --work $(CHECKS_DIR)/drc_metal_space --parts 4 --threads 1 --python $(KLAYOUT_PYTHON))
-
-case-drc_offgrid:
-	@mkdir -p $(CHECKS_DIR)/drc_offgrid
-	$(KLAYOUT_PYTHON) tests/cases/drc_offgrid.py $(CHECKS_DIR)/drc_offgrid/drc_offgrid.gds
-	$(call bad_case,drc_offgrid,$(PYTHON) scripts/check_kit_drc.py $(CHECKS_DIR)/drc_offgrid/drc_offgrid.gds \
-	  --top drc_offgrid --work $(CHECKS_DIR)/drc_offgrid --parts 4 --threads 1 --python $(KLAYOUT_PYTHON))
-
-# The GDS of this case does not exist.
-case-drc_missing:
-	$(call bad_case,drc_missing,$(PYTHON) scripts/check_kit_drc.py tests/cases/drc_missing.gds \
-	  --top drc_missing --work $(CHECKS_DIR)/drc_missing --parts 2 --python $(KLAYOUT_PYTHON))
 
 # SoC floorplan
 # The writer reads the floorplan back in OpenROAD and keeps it only when the database matches.

@@ -33,7 +33,6 @@ step "channels between partitions" make check-channels
 step "PHY keep-out" make check-keepout
 step "static IR drop at the PHY supply pins" make check-phy-ir
 step "antenna ratios by layer in the top GDS" make check-strict-antenna
-step "the kit's DRC deck on the top GDS, in place of the sign-off's" make check-kit-drc
 step "flat timing" make flat-timing check-flat-timing
 step "skew and insertion at port registers" make check-port-clocks
 step "scan shift through every chain" make sim-scan-shift

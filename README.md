@@ -19,8 +19,8 @@ the south edge in its halo (`make images`, commit dda8a77).
 ## Targets and results
 
 Figures are from the runs in [runs/](runs/runs.rst) on the layout of commit dda8a77 (the frozen
-RTL), built again from the committed files in r12, with the same sign-off figures, and in r13: the
-partition's whole sign-off runs r10 to r12, the top's sign-off runs r10 to r12 (a whole run
+RTL), built again from the committed files in r12, r13 and r14 with the same GDS files: the
+partition's whole sign-off runs r10 to r12 and r14, the top's sign-off runs r10 to r14 (a whole run
 stopped after 23 checks, and the rest with `--only`), flat timing and the own checks.
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.24 ns setup uncertainty, and
 hold also at the fast corner with 0.05 ns. The layout pictures are of the same commit.
@@ -44,23 +44,25 @@ hold also at the fast corner with 0.05 ns. The layout pictures are of the same c
 | Antennas across the partitions' edges | none in the top GDS | none in 31 rules, with no credit for drivers joined on a higher metal | r11, `make check-strict-antenna` |
 | DRC and LVS, partition | no marker, LVS clean | 590 rules of the kit's deck without marker; LVS clean (70,730 instances) | r12, partition sign-off |
 | LVS, top | clean | clean: 158,014 instances, 17,458 nets and 114 ports compared | r12, top sign-off `--only lvs` |
-| DRC, top | no marker | not ended: 32 of the deck's 37 tables ended, with only 50,688 `metal1_pin_Offgrid` markers, four for each bit-line driver of the kit's SRAMs; three filler tables outgrew the memory and the two well tables did not start | r13, `make check-kit-drc`, in place of the sign-off's DRC, which did not end (r12) |
+| DRC, top | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release); no database shape missing from the GDS, no cell that differs | r14, top sign-off `--only drc`, with a swap file |
 | Scan chains | every chain shifts | 9 chains of 92 to 3,867 flops shift a pattern, zeros and ones | `make sim-scan-shift` |
 | Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | `make sim-reset-x` |
-| Coverage | 90% of lines and branches | met at both levels | sign-off coverage check |
+| Coverage | 90% of lines and branches | partition 98.63% of lines, 98.12% of branches; top 98.88% and 98.42% | r14, sign-off coverage check |
 | Partition cells | about 26,000 | 28,121 synthesized, 34,868 placed | r10 |
 
 ## What is closed and what is open
 
 Closed: both levels at full size through scan stitching, clock trees, routing, antenna repair,
 fill and GDS, with the partition's LEF and timing views written from its routed database. The
-partition's third whole sign-off run (r12) passes every check but mutants and ends OPEN: setup
-+0.510 ns, hold +0.073 ns, DRC clean in 590 rules, LVS clean, coverage 98.35% of lines and
-97.74% of branches, and its run record. The top's second whole run passed 23 checks before it
+partition's third and fourth whole sign-off runs (r12, and r14 at commit 8c2de49) pass every
+check but mutants and end OPEN: setup +0.510 ns, hold +0.073 ns, DRC clean in 590 rules, LVS
+clean, coverage and its run record; with the stuck-cell BIST run of r14 its coverage is 98.63%
+of lines and 98.12% of branches. The top's second whole run passed 23 checks before it
 was stopped (r11), among them slack in all 45 mode and corner items, electrical, clocks,
 routing, antennas, equivalence, gate simulation and coverage; power, static IR drop, the edited
 bench's function checks and the run record then passed with `--only` (r11), and LVS with
-`--only` (r12: 158,014 instances, 17,458 nets and 114 ports, no open, short or port fault).
+`--only` (r12: 158,014 instances, 17,458 nets and 114 ports, no open, short or port fault), and DRC with
+`--only` (r14: no marker in 590 rules of the kit's deck).
 Flat timing across both levels closes in both modes at both corners, the PHY interface
 included. The PHY's supply pins drop 0.04%, the strict antenna check finds nothing in the top
 GDS, the scan shift and four-state reset simulations pass on the routed netlists, and the RTL is
@@ -69,25 +71,20 @@ detailed routing at both levels, proves both final netlists equal to the RTL, ru
 sign-off's lock, design, bench, mutants and coverage checks and its routed checks, and the own
 checks' bad cases.
 
-Open: the sign-off's DRC of the top has no result. It did not end on this machine of 47 GB: in
-r12 its own process was killed by the kernel at 49 GB while it held the GDS to the database,
-and in the run before, two of its three KLayout runs stopped with bad_alloc while the third grew
-to 26 GB. That row starts with 'tool:', and the project's own check stands in: the kit's deck,
-run by the kit's own driver without its extra and density rules, on the whole top GDS with the
-partitions inside (`make check-kit-drc`). It did not end either (r13): 32 of the deck's 37
-tables ended and found only `metal1_pin_Offgrid` markers, 50,688 of them, the count that the
-kit's own SRAM layout gives (its bit-line driver has Metal1 pin shapes off the 5 nm grid, and
-the kit's SRAM GDS alone breaks the same rule); three filler tables, which the deck tiles,
-outgrew the memory, and the two well tables, which run alone after the rest, did not start
-before the run was stopped. No whole top run has ended: its mutant
-proofs run one at a time in the command's own process (a fifth took about two hours in r11),
-so the top's checks stand as r11's whole run and the `--only` runs of r11 and r12. The mutant
-bars are missed at both levels (top 25 of 30, partition 23 of 30, bar 26), and the top's
-levels check stays open on the partition's mutant bar. Each survivor was read against the RTL
-and tried with the bench, and none changes a top pin with fault-free SRAMs, which is not a
-proof; the bench may not reach inside the design to plant an SRAM fault. The sign-off's
+Open: no whole top run has ended, so the top's checks stand as r11's whole run and the
+`--only` runs of r11, r12 and r14. The top's DRC, which had no result before, passed on its own
+in r14 (`--only drc`, 590 rules without marker), once the machine had swap: the sign-off holds
+the GDS to the database in one process whose resident size reached 46 GB on this machine of
+47 GB, which has no swap of its own, and in r12 the kernel's out-of-memory killer stopped it
+there. With a 64 GB swap file the run took 2 hours 47 minutes, nearly all of it in that
+comparison. The mutant
+bars are missed at both levels (top 25 of 30, partition 24 of 30, bar 26, r14), and the top's
+levels check stays open on the partition's mutant bar. Since r14 the benches' own SRAM models
+take a stuck cell from a plusarg, and a BIST run with a stuck cell catches the partition's BIST
+data mutant; each other survivor was read against the RTL and tried with the bench, and none
+changes a top pin, which is not a proof. The sign-off's
 extraction check counts the line pins, which meet the PHY's pins by abutment, as unrouted, and
-a wire across the shared shape stops its extraction (tried again in r12 and r13); that row starts with
+a wire across the shared shape stops its extraction (tried again in r12 to r14); that row starts with
 'tool:'. Every open item stands with its figure in [signoff/pending](signoff/pending). The
 design is not signed off.
 
@@ -104,7 +101,8 @@ floorplan checks, `make handoff` writes the hand-off views (GDS, LEF, Liberty, n
 SDC of each level, the PHY's views and the SoC floorplan DEF) into `build/handoff/`, and
 `make signoff` rebuilds both levels from a clean build, runs the sign-off command on each level
 and then the project's own checks (`scripts/signoff_steps.sh`). `build/` holds every result, and
-each stage is redone only when the content of its inputs changes.
+each stage is redone only when the content of its inputs changes. The top's sign-off DRC needs more
+memory than 47 GB: give the machine swap (r14 used a 64 GB swap file) before `make signoff`.
 
 | Folder | Holds |
 |---|---|
