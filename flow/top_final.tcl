@@ -19,6 +19,37 @@ set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl
 
+# Line pins
+# Each line port lies on the PHY's own pin and meets it by abutment, which leaves the net without
+# wire. The port's pin is drawn 0.2 um wider than the PHY's on both sides, and a short wire inside
+# both shapes joins them, so that extraction sees a routed net. Extraction stops on a port pin that
+# lies wholly inside the instance pin it touches, which is why the port is the wider one.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set phy [$block findInst $phy_instance]
+set line_pin_margin [expr {round(0.2 * $dbu)}]
+foreach name {line_p line_n} {
+  set bterm [$block findBTerm $name]
+  set box [[$phy findITerm $name] getBBox]
+  set bpin [lindex [$bterm getBPins] 0]
+  set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+  foreach shape [$bpin getBoxes] {
+    odb::dbBox_destroy $shape
+  }
+  odb::dbBox_create $bpin $layer [expr {[$box xMin] - $line_pin_margin}] [$box yMin] \
+    [expr {[$box xMax] + $line_pin_margin}] [$box yMax]
+
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set quarter [expr {[$box dy] / 4}]
+  set wire [odb::dbWire_create [$bterm getNet]]
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x [expr {[$box yMin] + $quarter}]
+  $encoder addPoint $x [expr {[$box yMax] - $quarter}]
+  $encoder end
+}
+
 # Layout views
 write_def $build/final.def
 write_verilog $build/final.v
