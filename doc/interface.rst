@@ -383,7 +383,7 @@ is ``core_clk``. Its reset is the top's synchronized core reset.
      - inout
      - 1 each
      -
-     - Line pins on the south edge
+     - Line pins on the south edge, Metal2, 1.4 x 2 um over the PHY's 1 x 2 um pins
    * - ``VDD``, ``VSS``
      - supply
      -

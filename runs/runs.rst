@@ -241,3 +241,13 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - 0
      - 0 (sign-off DRC clean in 590 rules)
      - 6.987 mm2
+   * - r15_top_whole
+     - c90f592
+     - rnc_top
+     - first whole sign-off run to end, OPEN on mutants and levels alone; extraction passes with the line ports drawn wider and wired
+     - +0.203 (sign-off)
+     - 0
+     - +0.080
+     - 0
+     - 0 (sign-off DRC clean in 590 rules)
+     - 6.987 mm2

@@ -14,24 +14,27 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 The routed top level: the four partitions (N, FN, S, FS, drawn as their abstracts) round the
 spine, the top's signal wires on Metal2 to Metal5 in the spine and the channels, and the PHY at
-the south edge in its halo (`make images`, commit dda8a77).
+the south edge in its halo (`make images`, commit c90f592).
 
 ## Targets and results
 
-Figures are from the runs in [runs/](runs/runs.rst) on the layout of commit dda8a77 (the frozen
-RTL), built again from the committed files in r12, r13 and r14 with the same GDS files: the
-partition's whole sign-off runs r10 to r12 and r14, the top's sign-off runs r10 to r14 (a whole run
-stopped after 23 checks, and the rest with `--only`), flat timing and the own checks.
+Figures are from the runs in [runs/](runs/runs.rst) on the frozen RTL (commit 23a2ab8). The
+partition's layout is that of commit dda8a77, built again from the committed files in r12 to r15
+with the same GDS file, and its figures come from its whole sign-off runs r10 to r12 and r14. The
+top's layout is that of commit c90f592, which changed only the final stage (the line ports' pins
+and their wires), and its figures come from its first whole sign-off run to end (r15), with flat
+timing and the own checks run again on that run's netlists and parasitics.
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.24 ns setup uncertainty, and
-hold also at the fast corner with 0.05 ns. The layout pictures are of the same commit.
+hold also at the fast corner with 0.05 ns. The top's picture is of commit c90f592, the
+partition's of dda8a77.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8 ns, setup and hold met in every mode and corner | setup +0.510 ns, hold +0.073 ns | r10, partition sign-off |
-| Core clock, top | 8 ns, setup and hold met in every mode and corner | setup +0.203 ns, hold +0.080 ns, met in all 45 items (both modes, three corners) | r11, top sign-off |
-| Flat timing across both levels | met in both modes at both corners | setup +0.123 ns (slow), hold +0.060 ns (fast), every mode and corner met | r10, `make flat-timing` |
-| PHY interface in flat timing | met at both corners | setup +0.184 ns (slow), hold +0.150 ns (fast), 106 pins timed | r10, `make flat-timing` |
-| Port registers across levels | within 500 ps of the mean clock arrival | 257 ps skew at slow, 83 ps at fast; insertion 2.63 ns (slow), 1.10 ns (fast) | r10, `make check-port-clocks` |
+| Core clock, top | 8 ns, setup and hold met in every mode and corner | setup +0.203 ns, hold +0.080 ns, met in all 45 items (both modes, three corners) | r15, top sign-off |
+| Flat timing across both levels | met in both modes at both corners | setup +0.123 ns (slow), hold +0.060 ns (fast), every mode and corner met | r15, `make flat-timing` |
+| PHY interface in flat timing | met at both corners | setup +0.184 ns (slow), hold +0.150 ns (fast), 106 pins timed | r15, `make flat-timing` |
+| Port registers across levels | within 500 ps of the mean clock arrival | 257 ps skew at slow, 83 ps at fast; insertion 2.63 ns (slow), 1.10 ns (fast) | r15, `make check-port-clocks` |
 | Anti-noise latency | at most 290 cycles | 28 cycles | sign-off bench check, workload run |
 | Cycles a sample | at most 31,250 | 2,653 | sign-off bench check, workload run |
 | Die | 1.3:1, at most 7 mm2 | 3,013.92 x 2,318.40 um, 6.987 mm2, 1.300:1 | RTL freeze |
@@ -39,15 +42,15 @@ hold also at the fast corner with 0.05 ns. The layout pictures are of the same c
 | Channels between partitions | at most 40 um | 20.16 um | r10, `make check-channels` |
 | PHY keep-out | no cell in its 25 um halo | none of 158,067 components | r10, `make check-keepout` |
 | Static IR drop, partition | 1.5% | 0.09% (1.09 mV) | r10, partition sign-off |
-| Static IR drop, top | 1.5% | 0.068% on VDD, 0.040% on VSS, at 78.17 mW | r11, top sign-off `--only power,ir` |
-| Static IR drop at the PHY supply pins | 2% | 0.036% on VDD, 0.039% on VSS | r11, `make check-phy-ir` |
+| Static IR drop, top | 1.5% | 0.068% on VDD, 0.040% on VSS, at 78.17 mW | r15, top sign-off |
+| Static IR drop at the PHY supply pins | 2% | 0.036% on VDD, 0.039% on VSS | r15, `make check-phy-ir` |
 | Antennas across the partitions' edges | none in the top GDS | none in 31 rules, with no credit for drivers joined on a higher metal | r11, `make check-strict-antenna` |
 | DRC and LVS, partition | no marker, LVS clean | 590 rules of the kit's deck without marker; LVS clean (70,730 instances) | r12, partition sign-off |
-| LVS, top | clean | clean: 158,014 instances, 17,458 nets and 114 ports compared | r12, top sign-off `--only lvs` |
-| DRC, top | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release); no database shape missing from the GDS, no cell that differs | r14, top sign-off `--only drc`, with a swap file |
+| LVS, top | clean | clean: 158,014 instances, 17,458 nets and 114 ports compared | r15, top sign-off |
+| DRC, top | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release); no database shape missing from the GDS, no cell that differs | r15, top sign-off, with a swap file |
 | Scan chains | every chain shifts | 9 chains of 92 to 3,867 flops shift a pattern, zeros and ones | `make sim-scan-shift` |
 | Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | `make sim-reset-x` |
-| Coverage | 90% of lines and branches | partition 98.63% of lines, 98.12% of branches; top 98.88% and 98.42% | r14, sign-off coverage check |
+| Coverage | 90% of lines and branches | partition 98.63% of lines, 98.12% of branches; top 98.88% and 98.42% | r14 (partition), r15 (top), sign-off coverage check |
 | Partition cells | about 26,000 | 28,121 synthesized, 34,868 placed | r10 |
 
 ## What is closed and what is open
@@ -56,13 +59,15 @@ Closed: both levels at full size through scan stitching, clock trees, routing, a
 fill and GDS, with the partition's LEF and timing views written from its routed database. The
 partition's third and fourth whole sign-off runs (r12, and r14 at commit 8c2de49) pass every
 check but mutants and end OPEN: setup +0.510 ns, hold +0.073 ns, DRC clean in 590 rules, LVS
-clean, coverage and its run record; with the stuck-cell BIST run of r14 its coverage is 98.63%
-of lines and 98.12% of branches. The top's second whole run passed 23 checks before it
-was stopped (r11), among them slack in all 45 mode and corner items, electrical, clocks,
-routing, antennas, equivalence, gate simulation and coverage; power, static IR drop, the edited
-bench's function checks and the run record then passed with `--only` (r11), and LVS with
-`--only` (r12: 158,014 instances, 17,458 nets and 114 ports, no open, short or port fault), and DRC with
-`--only` (r14: no marker in 590 rules of the kit's deck).
+clean, coverage and its run record. With the stuck-cell BIST run of r14 its coverage is 98.63%
+of lines and 98.12% of branches. The top's first whole sign-off run to end (r15, commit c90f592)
+passes 29 checks and ends OPEN on its mutant bar and on the partition's. It passes slack in all
+45 mode and corner items, extraction with no net left out, electrical, clocks, routing,
+antennas, equivalence, gate simulation, coverage, power, static IR drop, DRC (590 rules without
+marker), LVS (158,014 instances, 17,458 nets and 114 ports) and its run record. Extraction had
+failed since r10. The line ports meet the PHY's pins by abutment, and their pins had been drawn
+with the PHY pins' own size, which stops the extraction as soon as the net has a wire. The final
+stage now draws them wider and joins them to the PHY's pins with a short wire.
 Flat timing across both levels closes in both modes at both corners, the PHY interface
 included. The PHY's supply pins drop 0.04%, the strict antenna check finds nothing in the top
 GDS, the scan shift and four-state reset simulations pass on the routed netlists, and the RTL is
@@ -71,22 +76,12 @@ detailed routing at both levels, proves both final netlists equal to the RTL, ru
 sign-off's lock, design, bench, mutants and coverage checks and its routed checks, and the own
 checks' bad cases.
 
-Open: no whole top run has ended, so the top's checks stand as r11's whole run and the
-`--only` runs of r11, r12 and r14. The top's DRC, which had no result before, passed on its own
-in r14 (`--only drc`, 590 rules without marker), once the machine had swap: the sign-off holds
-the GDS to the database in one process whose resident size reached 46 GB on this machine of
-47 GB, which has no swap of its own, and in r12 the kernel's out-of-memory killer stopped it
-there. With a 64 GB swap file the run took 2 hours 47 minutes, nearly all of it in that
-comparison. The mutant
-bars are missed at both levels (top 25 of 30, partition 24 of 30, bar 26, r14), and the top's
-levels check stays open on the partition's mutant bar. Since r14 the benches' own SRAM models
-take a stuck cell from a plusarg, and a BIST run with a stuck cell catches the partition's BIST
-data mutant; each other survivor was read against the RTL and tried with the bench, and none
-changes a top pin, which is not a proof. The sign-off's
-extraction check counts the line pins, which meet the PHY's pins by abutment, as unrouted, and
-a wire across the shared shape stops its extraction (tried again in r12 to r14); that row starts with
-'tool:'. Every open item stands with its figure in [signoff/pending](signoff/pending). The
-design is not signed off.
+Open: the mutant bars are missed at both levels (top 25 of 30 in r15, partition 24 of 30 at
+commit 630858a, bar 26), and the top's levels check stays open on the partition's mutant bar.
+Since r14 the benches' own SRAM models take a stuck cell from a plusarg, and a BIST run with a
+stuck cell catches the partition's BIST data mutant. Each other survivor was read against the RTL
+and tried with the bench, and none changes a top pin, which is not a proof. Every open item
+stands with its figure in [signoff/pending](signoff/pending). The design is not signed off.
 
 ## Building and testing
 
@@ -102,7 +97,8 @@ SDC of each level, the PHY's views and the SoC floorplan DEF) into `build/handof
 `make signoff` rebuilds both levels from a clean build, runs the sign-off command on each level
 and then the project's own checks (`scripts/signoff_steps.sh`). `build/` holds every result, and
 each stage is redone only when the content of its inputs changes. The top's sign-off DRC needs more
-memory than 47 GB: give the machine swap (r14 used a 64 GB swap file) before `make signoff`.
+memory than 47 GB: give the machine swap (r14 and r15 used a 64 GB swap file) before
+`make signoff`. The top's whole sign-off run took 3 hours 25 minutes in r15 at six threads.
 
 | Folder | Holds |
 |---|---|
