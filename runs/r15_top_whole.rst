@@ -93,3 +93,6 @@ Own checks on the new parasitics
 setup +0.123 ns at the slow corner and hold +0.060 ns at the fast corner, the PHY interface at
 +0.184 ns and +0.150 ns over 106 pins. The port registers of every partition lie within 257 ps of
 their mean clock arrival (slow) and 83 ps (fast).
+The PHY's supply pins drop 0.036% (VDD) and 0.039% (VSS), the strict antenna check finds none in
+31 rules of the new top GDS, and the channel, keep-out, floorplan, scan shift and four-state reset
+checks pass as before. ``make own-checks`` took 15 minutes.

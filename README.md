@@ -44,7 +44,7 @@ partition's of dda8a77.
 | Static IR drop, partition | 1.5% | 0.09% (1.09 mV) | r10, partition sign-off |
 | Static IR drop, top | 1.5% | 0.068% on VDD, 0.040% on VSS, at 78.17 mW | r15, top sign-off |
 | Static IR drop at the PHY supply pins | 2% | 0.036% on VDD, 0.039% on VSS | r15, `make check-phy-ir` |
-| Antennas across the partitions' edges | none in the top GDS | none in 31 rules, with no credit for drivers joined on a higher metal | r11, `make check-strict-antenna` |
+| Antennas across the partitions' edges | none in the top GDS | none in 31 rules, with no credit for drivers joined on a higher metal | r15, `make check-strict-antenna` |
 | DRC and LVS, partition | no marker, LVS clean | 590 rules of the kit's deck without marker; LVS clean (70,730 instances) | r12, partition sign-off |
 | LVS, top | clean | clean: 158,014 instances, 17,458 nets and 114 ports compared | r15, top sign-off |
 | DRC, top | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release); no database shape missing from the GDS, no cell that differs | r15, top sign-off, with a swap file |
