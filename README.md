@@ -39,8 +39,8 @@ partition's of dda8a77.
 | Cycles a sample | at most 31,250 | 2,653 | sign-off bench check, workload run |
 | Die | 1.3:1, at most 7 mm2 | 3,013.92 x 2,318.40 um, 6.987 mm2, 1.300:1 | RTL freeze |
 | Partition utilization | 62% at RTL freeze | 62.0% of the synthesized netlist (541,490 um2), 88.3% placed with scan, tree and repair | RTL freeze, r10 |
-| Channels between partitions | at most 40 um | 20.16 um | r10, `make check-channels` |
-| PHY keep-out | no cell in its 25 um halo | none of 158,067 components | r10, `make check-keepout` |
+| Channels between partitions | at most 40 um | 20.16 um | r15, `make check-channels` |
+| PHY keep-out | no cell in its 25 um halo | none of 158,013 components | r15, `make check-keepout` |
 | Static IR drop, partition | 1.5% | 0.09% (1.09 mV) | r10, partition sign-off |
 | Static IR drop, top | 1.5% | 0.068% on VDD, 0.040% on VSS, at 78.17 mW | r15, top sign-off |
 | Static IR drop at the PHY supply pins | 2% | 0.036% on VDD, 0.039% on VSS | r15, `make check-phy-ir` |
