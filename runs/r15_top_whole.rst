@@ -96,3 +96,18 @@ their mean clock arrival (slow) and 83 ps (fast).
 The PHY's supply pins drop 0.036% (VDD) and 0.039% (VSS), the strict antenna check finds none in
 31 rules of the new top GDS, and the channel, keep-out, floorplan, scan shift and four-state reset
 checks pass as before. ``make own-checks`` took 15 minutes.
+
+Partition, fifth whole run
+--------------------------
+
+The partition's whole run at commit c83ca5c, with the stuck-cell BIST run of r14 in its bench,
+took 29 minutes at eight threads and ends OPEN on its mutant bar alone, with r14's figures::
+
+    PASS  lvs          11 of 11 items passed, 1681 s
+    PASS  drc          3 of 3 items passed, 1716 s
+    OPEN  mutants      1 of 2 items passed, 1763 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    SIGNOFF OPEN rnc_partition (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, goals, faults
+
+Setup +0.510 ns, hold +0.073 ns, 12.12 mW, coverage 98.63% of lines and 98.12% of branches,
+control mutants 15 of 20. Its GDS is the one that r14's run proved, so the top's run above stands.

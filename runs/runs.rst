@@ -251,3 +251,13 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - 0
      - 0 (sign-off DRC clean in 590 rules)
      - 6.987 mm2
+   * - r15_top_whole
+     - c83ca5c
+     - rnc_partition
+     - fifth whole sign-off run, OPEN on mutants alone (24 of 30)
+     - +0.510 (sign-off)
+     - 0
+     - +0.073
+     - 0
+     - 0 (sign-off DRC clean)
+     - 1.438 mm2, 707,870 um2 cells

@@ -20,7 +20,7 @@ the south edge in its halo (`make images`, commit c90f592).
 
 Figures are from the runs in [runs/](runs/runs.rst) on the frozen RTL (commit 23a2ab8). The
 partition's layout is that of commit dda8a77, built again from the committed files in r12 to r15
-with the same GDS file, and its figures come from its whole sign-off runs r10 to r12 and r14. The
+with the same GDS file, and its figures come from its whole sign-off runs r10 to r12, r14 and r15. The
 top's layout is that of commit c90f592, which changed only the final stage (the line ports' pins
 and their wires), and its figures come from its first whole sign-off run to end (r15), with flat
 timing and the own checks run again on that run's netlists and parasitics.
@@ -50,17 +50,17 @@ partition's of dda8a77.
 | DRC, top | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release); no database shape missing from the GDS, no cell that differs | r15, top sign-off, with a swap file |
 | Scan chains | every chain shifts | 9 chains of 92 to 3,867 flops shift a pattern, zeros and ones | `make sim-scan-shift` |
 | Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | `make sim-reset-x` |
-| Coverage | 90% of lines and branches | partition 98.63% of lines, 98.12% of branches; top 98.88% and 98.42% | r14 (partition), r15 (top), sign-off coverage check |
+| Coverage | 90% of lines and branches | partition 98.63% of lines, 98.12% of branches; top 98.88% and 98.42% | r15, sign-off coverage check |
 | Partition cells | about 26,000 | 28,121 synthesized, 34,868 placed | r10 |
 
 ## What is closed and what is open
 
 Closed: both levels at full size through scan stitching, clock trees, routing, antenna repair,
 fill and GDS, with the partition's LEF and timing views written from its routed database. The
-partition's third and fourth whole sign-off runs (r12, and r14 at commit 8c2de49) pass every
-check but mutants and end OPEN: setup +0.510 ns, hold +0.073 ns, DRC clean in 590 rules, LVS
-clean, coverage and its run record. With the stuck-cell BIST run of r14 its coverage is 98.63%
-of lines and 98.12% of branches. The top's first whole sign-off run to end (r15, commit c90f592)
+partition's third to fifth whole sign-off runs (r12, r14 and r15, the last at commit c83ca5c)
+pass every check but mutants and end OPEN: setup +0.510 ns, hold +0.073 ns, DRC clean in 590
+rules, LVS clean, coverage and its run record. With the stuck-cell BIST run of r14 its coverage
+is 98.63% of lines and 98.12% of branches (r15). The top's first whole sign-off run to end (r15, commit c90f592)
 passes 29 checks and ends OPEN on its mutant bar and on the partition's. It passes slack in all
 45 mode and corner items, extraction with no net left out, electrical, clocks, routing,
 antennas, equivalence, gate simulation, coverage, power, static IR drop, DRC (590 rules without
@@ -76,8 +76,8 @@ detailed routing at both levels, proves both final netlists equal to the RTL, ru
 sign-off's lock, design, bench, mutants and coverage checks and its routed checks, and the own
 checks' bad cases.
 
-Open: the mutant bars are missed at both levels (top 25 of 30 in r15, partition 24 of 30 at
-commit 630858a, bar 26), and the top's levels check stays open on the partition's mutant bar.
+Open: the mutant bars are missed at both levels (top 25 of 30 in r15, partition 24 of 30 in r15,
+bar 26), and the top's levels check stays open on the partition's mutant bar.
 Since r14 the benches' own SRAM models take a stuck cell from a plusarg, and a BIST run with a
 stuck cell catches the partition's BIST data mutant. Each other survivor was read against the RTL
 and tried with the bench, and none changes a top pin, which is not a proof. Every open item
