@@ -4,6 +4,7 @@
 # changes, and the stage depends on that file, so that a new date alone redoes nothing.
 
 PNR ?= $(error PNR is not set: include tools/layout.mk)
+LAYOUT_HOOKS ?= $(error LAYOUT_HOOKS is not set: include tools/layout.mk)
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -47,16 +48,18 @@ $(PART_DIR)/3_pdn.md5: $(PART_DIR)/2_floorplan.md5 $(PART_SETTINGS) flow/partiti
 	$(part_checksum)
 $(PART_DIR)/4_scan.md5: $(PART_DIR)/3_pdn.md5 $(PART_SETTINGS) flow/partition_scan.tcl FORCE
 	$(part_checksum)
-$(PART_DIR)/5_place.md5: $(PART_DIR)/4_scan.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_place.tcl flow/scan_stitch.tcl FORCE
+$(PART_DIR)/5_place.md5: $(PART_DIR)/4_scan.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_place.tcl flow/scan_stitch.tcl \
+  $(LAYOUT_HOOKS) FORCE
 	$(part_checksum)
-$(PART_DIR)/6_cts.md5: $(PART_DIR)/5_place.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_cts.tcl FORCE
+$(PART_DIR)/6_cts.md5: $(PART_DIR)/5_place.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_cts.tcl $(LAYOUT_HOOKS) FORCE
 	$(part_checksum)
 $(PART_DIR)/7_grt.md5: $(PART_DIR)/6_cts.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_grt.tcl FORCE
 	$(part_checksum)
 $(PART_DIR)/8_route.md5: $(PART_DIR)/7_grt.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_route.tcl \
-  scripts/scale_rcx_capacitance.py FORCE
+  scripts/scale_rcx_capacitance.py $(LAYOUT_HOOKS) FORCE
 	$(part_checksum)
-$(PART_DIR)/final.md5: $(PART_DIR)/8_route.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_final.tcl FORCE
+$(PART_DIR)/final.md5: $(PART_DIR)/8_route.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_final.tcl \
+  $(LAYOUT_HOOKS) FORCE
 	$(part_checksum)
 $(PART_DIR)/abstract.md5: $(PART_DIR)/$(PART_ABSTRACT_SOURCE).md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_abstract.tcl FORCE
 	$(part_checksum)

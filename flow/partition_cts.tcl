@@ -1,6 +1,7 @@
 # Partition clock tree, then setup and hold repair at the slow and fast corners
 
 source [file join [file dirname [info script]] rnc_partition.settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 
 read_lef $tech_lef
@@ -21,8 +22,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis_with_skew_limit $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again

@@ -1,6 +1,7 @@
 # Partition final views: extraction, netlist, DEF, GDS and timing on extracted parasitics
 
 source [file join [file dirname [info script]] rnc_partition.settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 
 read_lef $tech_lef
@@ -22,7 +23,7 @@ source $platform_dir/setRC.tcl
 write_def $results_dir/final.def
 write_verilog $results_dir/final.v
 write_db $results_dir/final.odb
-write_gds -tech $platform_dir/sg13g2.lyt -cells $gds_files -allow_empty $gds_allow_empty $results_dir/final.gds
+write_layout_gds $results_dir/final.gds $platform_dir/sg13g2.lyt $gds_files $gds_allow_empty
 
 # Parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -1,6 +1,7 @@
 # Partition placement: timing-driven global placement, repair, detailed placement
 
 source [file join [file dirname [info script]] rnc_partition.settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 
 read_lef $tech_lef
@@ -21,7 +22,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Global placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement_with_seed $place_seed -timing_driven -density $place_density
 
 # Scan chains
 # One serpentine through all flops from the south, cut in equal halves
@@ -73,7 +74,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -group_path_count 20 -unique_paths_to_endpoint -sort_by_slack \
   -fields {capacitance slew fanout} -digits 3 > $results_dir/5_place_paths.rpt
-report_failing_paths -format tsv -slack_max 0.2 -file $results_dir/5_place_failing.tsv
+write_failing_paths $results_dir/5_place_failing.tsv 0.2
 
 # Congestion
 global_route -allow_congestion -verbose -congestion_report_file $results_dir/5_place_congestion.rpt
@@ -83,7 +84,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -group_path_count 20 -unique_paths_to_endpoint -sort_by_slack \
   -fields {capacitance slew fanout} -digits 3 > $results_dir/5_place_grt_paths.rpt
-report_failing_paths -format tsv -slack_max 0.2 -file $results_dir/5_place_grt_failing.tsv
+write_failing_paths $results_dir/5_place_grt_failing.tsv 0.2
 
 # Static IR drop, fed at the TopMetal1 supply pins
 foreach net [list $power_net $ground_net] {

@@ -1,6 +1,7 @@
 # Partition detailed routing
 
 source [file join [file dirname [info script]] rnc_partition.settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $route_threads
 
 read_lef $tech_lef
@@ -30,12 +31,11 @@ detailed_route -output_drc $results_dir/8_route_drc.rpt -bottom_routing_layer [l
 # changed nets rerouted. The repair extracts with the sign-off's slow-corner capacitance, 12%
 # above the platform's rules, and keeps a larger hold margin since that capacitance also
 # slows the early paths that the fast corner times with less.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $results_dir/rcx_slow.rules] \
-  -design_args [list -cap_margin $routed_limit_margin -slew_margin $routed_limit_margin] \
-  -route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
+repair_routed_timing_hook -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -ext_model_file $results_dir/rcx_slow.rules -cap_margin $routed_limit_margin -slew_margin $routed_limit_margin \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
 
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "WIRING $faults faults"
 global_connect
 write_db $results_dir/8_route.odb

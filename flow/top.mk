@@ -4,6 +4,7 @@
 # rewritten only on a change, and the stage depends on that file rather than on the inputs' dates.
 
 PNR ?= $(error PNR is not set: include tools/layout.mk)
+LAYOUT_HOOKS ?= $(error LAYOUT_HOOKS is not set: include tools/layout.mk)
 OPENROAD ?= openroad
 
 PART_DIR ?= build/rnc_partition
@@ -59,13 +60,15 @@ $(TOP_DIR)/4_scan.md5: $(TOP_DIR)/3_pdn.md5 $(TOP_SETTINGS) flow/top_scan.tcl FO
 	$(top_checksum)
 $(TOP_DIR)/5_place.md5: $(TOP_DIR)/4_scan.md5 $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/top_place.tcl flow/scan_stitch.tcl FORCE
 	$(top_checksum)
-$(TOP_DIR)/6_cts.md5: $(TOP_DIR)/5_place.md5 $(TOP_SDC_FILES) $(TOP_TIMING_VIEWS) $(TOP_SETTINGS) flow/top_cts.tcl FORCE
+$(TOP_DIR)/6_cts.md5: $(TOP_DIR)/5_place.md5 $(TOP_SDC_FILES) $(TOP_TIMING_VIEWS) $(TOP_SETTINGS) flow/top_cts.tcl \
+  $(LAYOUT_HOOKS) FORCE
 	$(top_checksum)
 $(TOP_DIR)/7_grt.md5: $(TOP_DIR)/6_cts.md5 $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/top_grt.tcl FORCE
 	$(top_checksum)
-$(TOP_DIR)/8_route.md5: $(TOP_DIR)/7_grt.md5 $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/top_route.tcl FORCE
+$(TOP_DIR)/8_route.md5: $(TOP_DIR)/7_grt.md5 $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/top_route.tcl $(LAYOUT_HOOKS) FORCE
 	$(top_checksum)
-$(TOP_DIR)/final.md5: $(TOP_DIR)/8_route.md5 $(TOP_SDC_FILES) $(TOP_PARTITION_GDS) $(TOP_SETTINGS) flow/top_final.tcl FORCE
+$(TOP_DIR)/final.md5: $(TOP_DIR)/8_route.md5 $(TOP_SDC_FILES) $(TOP_PARTITION_GDS) $(TOP_SETTINGS) flow/top_final.tcl \
+  $(LAYOUT_HOOKS) FORCE
 	$(top_checksum)
 $(TOP_DIR)/image.md5: $(TOP_DIR)/5_place.md5 flow/top_image.tcl FORCE
 	$(top_checksum)

@@ -1,5 +1,6 @@
 # rnc_top final views: extraction, netlist, DEF, GDS and timing on extracted parasitics
 source [file join [file dirname [info script]] rnc_top.settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -54,7 +55,7 @@ foreach name {line_p line_n} {
 write_def $build/final.def
 write_verilog $build/final.v
 write_db $build/final.odb
-write_gds -tech $platform/sg13g2.lyt -cells $gds_files -allow_empty $gds_allow_empty $build/final.gds
+write_layout_gds $build/final.gds $platform/sg13g2.lyt $gds_files $gds_allow_empty
 
 # Parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -1,5 +1,6 @@
 # rnc_top detailed routing
 source [file join [file dirname [info script]] rnc_top.settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $route_threads
 
 read_lef $tech_lef
@@ -26,7 +27,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring: $faults faults"
 global_connect
 write_db $build/8_route.odb

@@ -107,7 +107,7 @@ memory than 47 GB: give the machine swap (r14 and r15 used a 64 GB swap file) be
 | views/ | PHY abstract, timing views and simulation model, with their generators |
 | constraints/ | SDC by level, mode, clock and interface |
 | flow/ | layout scripts, one a stage, and their make rules |
-| tools/ | everything that names the tools: synthesis script, make includes, versions |
+| tools/ | everything that names the tools: synthesis script, layout hooks, make includes, versions |
 | signoff/ | sign-off configuration, locked limits and open items |
 | scripts/, tests/cases/ | own checks, flat timing, CI and sign-off steps, and the bad cases |
 | runs/ | table of runs, their records and the recorded sign-off figures |
