@@ -11,11 +11,16 @@ Partition
 ---------
 
 Detailed routing took 95 s on 8 threads. On the flow's own extraction the partition missed setup
-by 0.894 ns, against -0.06 ns on global routes::
+by 0.894 ns, against -0.06 ns on global routes. The route stage's repair on the extracted
+parasitics then ran two rounds:
 
-    [INFO RCX-0910] Routed: setup slack -0.894, total -4.415, hold slack 0.070, pins at or over limits 3.
-    [INFO RCX-0911] Round 1 kept: setup slack -0.173, total -1.164, hold slack 0.080, pins at or over limits 1.
-    [INFO RCX-0911] Round 2 kept: setup slack 0.177, total 0.000, hold slack 0.079, pins at or over limits 0.
+=============  ===========  =========  ==========  =========================
+Step           Setup (ns)   TNS (ns)   Hold (ns)   Pins at or over a limit
+=============  ===========  =========  ==========  =========================
+Routed         -0.894       -4.415     0.070       3
+Round 1        -0.173       -1.164     0.080       1
+Round 2        +0.177       0.000      0.079       0
+=============  ===========  =========  ==========  =========================
 
 Repair on the extracted parasitics (the route stage's second step since bffa1cd) closed it at
 +0.177 ns. The sign-off, which times the slow corner with 12% more wire capacitance than that
