@@ -13,12 +13,22 @@ SYNTH_COMMON = tools/synth.tcl $(wildcard rtl/common/*.sv) constraints/derates.s
 SYNTH_PARTITION = $(SYNTH_COMMON) $(wildcard rtl/partition/*.sv) $(wildcard constraints/rnc_partition.*.sdc)
 SYNTH_TOP = $(SYNTH_PARTITION) $(wildcard rtl/top/*.sv) $(wildcard constraints/rnc_top.*.sdc) views/abus_phy_slow.lib
 
-build/rnc_partition/synth.v: $(SYNTH_PARTITION)
+# Synthesis reruns when the content of its inputs changes, not their dates
+define synth_checksum
 	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+build/rnc_partition/synth.md5: $(SYNTH_PARTITION) FORCE
+	$(synth_checksum)
+build/rnc_top/synth.md5: $(SYNTH_TOP) build/rnc_partition/rnc_partition_slow.lib FORCE
+	$(synth_checksum)
+
+build/rnc_partition/synth.v: build/rnc_partition/synth.md5
 	$(SYNTH) rnc_partition > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
-build/rnc_top/synth.v: $(SYNTH_TOP) build/rnc_partition/rnc_partition_slow.lib
-	@mkdir -p $(@D)
+build/rnc_top/synth.v: build/rnc_top/synth.md5
 	$(SYNTH) rnc_top > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
 .PHONY: synth_partition synth_top
