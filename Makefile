@@ -7,7 +7,7 @@
 # make check      floorplan checks of both placed levels, and their bad cases
 # make function   sign-off's lock, design, bench, mutants and coverage checks of both levels
 # make early      sign-off's early constraint checks of both placed levels
-# make handoff    the hand-off views of both levels, the PHY and the SoC floorplan
+# make handoff    the hand-off folder: views of both levels and the PHY, flat timing, SoC floorplan, manifest
 # make signoff    a clean build of both levels, the full sign-off and the project's own checks
 # make ci         the checks that CI runs
 
@@ -23,6 +23,7 @@ include flow/partition.mk
 include flow/top.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/handoff.mk
 
 .PHONY: all synth place route images check function function-partition function-top early early-partition early-top \
   routed routed-partition routed-top handoff signoff own-checks ci clean
@@ -71,35 +72,7 @@ routed-top:
 
 # Own checks of the targets that the sign-off command does not measure
 own-checks: part_check check-channels check-keepout check-phy-ir flat-timing check-flat-timing check-port-clocks \
-  check-strict-antenna sim-scan-shift sim-reset-x
-
-# Hand-off views
-HANDOFF := build/handoff
-PART_VIEW_FILES = $(PART_DIR)/rnc_partition.lef $(foreach corner,slow typ fast,$(PART_DIR)/rnc_partition_$(corner).lib)
-TOP_VIEW_FILES = $(TOP_DIR)/rnc_top.lef $(foreach corner,slow typ fast,$(TOP_DIR)/rnc_top_$(corner).lib)
-
-$(TOP_DIR)/rnc_top.lef: $(TOP_DIR)/final.gds flow/top_abstract.tcl
-	$(TOP_ENV) ABSTRACT_VIEW=lef $(PNR) flow/top_abstract.tcl > $(TOP_DIR)/abstract_lef.log 2>&1 || { tail -20 $(TOP_DIR)/abstract_lef.log; exit 1; }
-$(TOP_DIR)/rnc_top_%.lib: $(TOP_DIR)/final.gds flow/top_abstract.tcl
-	$(TOP_ENV) ABSTRACT_VIEW=$* $(PNR) flow/top_abstract.tcl > $(TOP_DIR)/abstract_$*.log 2>&1 || { tail -20 $(TOP_DIR)/abstract_$*.log; exit 1; }
-$(TOP_DIR)/rnc_top.%.sdc: $(TOP_DIR)/final.gds flow/top_abstract.tcl $(TOP_SDC_FILES)
-	$(TOP_ENV) ABSTRACT_VIEW=$* $(PNR) flow/top_abstract.tcl > $(TOP_DIR)/sdc_$*.log 2>&1 || { tail -20 $(TOP_DIR)/sdc_$*.log; exit 1; }
-$(PART_DIR)/rnc_partition.%.sdc: $(PART_DIR)/final.gds flow/partition_abstract.tcl $(PART_SDC_FILES)
-	$(PART_ENV) ABSTRACT_VIEW=$* $(PNR) flow/partition_abstract.tcl > $(PART_DIR)/sdc_$*.log 2>&1 || { tail -20 $(PART_DIR)/sdc_$*.log; exit 1; }
-
-handoff: route $(PART_VIEW_FILES) $(TOP_VIEW_FILES) $(foreach mode,func shift,$(PART_DIR)/rnc_partition.$(mode).sdc $(TOP_DIR)/rnc_top.$(mode).sdc)
-	$(MAKE) soc-floorplan TOP_DEF=$(TOP_DIR)/final.def SOC_FLOORPLAN=$(HANDOFF)/rnc_top_floorplan.def
-	mkdir -p $(HANDOFF)/rnc_partition $(HANDOFF)/rnc_top $(HANDOFF)/abus_phy
-	for level in rnc_partition rnc_top; do \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp build/$$level/final.def $(HANDOFF)/$$level/$$level.def; \
-	  cp build/$$level/$$level.lef build/$$level/$$level.func.sdc build/$$level/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	  cp build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib build/$$level/$${level}_fast.lib $(HANDOFF)/$$level/; \
-	done
-	cp views/abus_phy.lef views/abus_phy_slow.lib views/abus_phy_typ.lib views/abus_phy_fast.lib views/abus_phy.sv $(HANDOFF)/abus_phy/
-	ls -l $(HANDOFF)/*
+  check-strict-antenna check-soc-floorplan sim-scan-shift sim-reset-x
 
 # Full sign-off
 signoff:
@@ -109,4 +82,4 @@ ci:
 	scripts/ci_steps.sh
 
 clean:
-	rm -rf build/rnc_partition build/rnc_top $(CI_DIR) $(HANDOFF) build/signoff
+	rm -rf build/rnc_partition build/rnc_top $(CI_DIR) $(HANDOFF) $(EXTRACTION_DIR) build/signoff

@@ -91,7 +91,9 @@ $(PART_DIR)/rcx_slow.rules: scripts/scale_rcx_capacitance.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scale_rcx_capacitance.py $(PART_RCX_RULES) $(PART_SLOW_RC_SCALE) $@
 
-$(PART_DIR)/8_route.odb: $(PART_DIR)/8_route.md5 $(PART_DIR)/rcx_slow.rules | $(PART_DIR)/7_grt.odb
+# The rules follow from the scaling script, whose content 8_route.md5 holds, so they are needed only in
+# order: a new date on them alone must not reroute the partition.
+$(PART_DIR)/8_route.odb: $(PART_DIR)/8_route.md5 | $(PART_DIR)/7_grt.odb $(PART_DIR)/rcx_slow.rules
 	$(PART_ENV) $(PNR) flow/partition_route.tcl > $(PART_DIR)/8_route.log 2>&1 || { tail -30 $(PART_DIR)/8_route.log; exit 1; }
 $(PART_DIR)/final.gds: $(PART_DIR)/final.md5 | $(PART_DIR)/8_route.odb
 	$(PART_ENV) $(PNR) flow/partition_final.tcl > $(PART_DIR)/final.log 2>&1 || { tail -30 $(PART_DIR)/final.log; exit 1; }

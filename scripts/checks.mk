@@ -22,7 +22,8 @@ TOP_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_SRAM_LEF) $(TOP_PHY_LEF) $(TOP_
 TOP_LEF_OPTIONS = $(addprefix --lef ,$(TOP_LEFS))
 CASE_CELL_LEF_OPTIONS = --lef $(TOP_TECH_LEF) --lef $(TOP_CELL_LEF) --lef $(TOP_PHY_LEF)
 
-.PHONY: check-channels check-keepout check-phy-ir check-strict-antenna check-own-cases soc-floorplan
+.PHONY: check-channels check-keepout check-phy-ir check-strict-antenna check-own-cases soc-floorplan \
+  check-soc-floorplan check-soc-floorplan-cases
 
 # Checks
 # Each check's log stays in the build directory and is shown, and the rule ends with its exit status.
@@ -104,3 +105,23 @@ $(SOC_FLOORPLAN): $(TOP_DEF) $(TOP_TECH_LEF) $(TOP_PHY_LEF) $(TOP_PARTITION_LEF)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/write_soc_floorplan.py $(TOP_DEF) --tech-lef $(TOP_TECH_LEF) \
 	  --lef $(TOP_PHY_LEF) --lef $(TOP_PARTITION_LEF) --output $@ --openroad $(OPENROAD)
+
+# The floorplan against the routed top, read back with the kit's own technology LEF, which is the
+# one the SoC reads it with
+SOC_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+check-soc-floorplan: $(SOC_FLOORPLAN)
+	$(call run_check,soc_floorplan,$(PYTHON) scripts/check_soc_floorplan.py $(SOC_FLOORPLAN) --top-def $(TOP_DEF) \
+	  --lef $(SOC_TECH_LEF) --lef $(TOP_PHY_LEF) --lef $(TOP_PARTITION_LEF) \
+	  --openroad $(OPENROAD) --klayout-python $(KLAYOUT_PYTHON))
+
+# Its bad case holds a pin 9.6 um away from the small top beside it.
+SOC_FLOORPLAN_CASES = soc_floorplan_moved_pin
+.PHONY: $(addprefix case-,$(SOC_FLOORPLAN_CASES))
+
+check-soc-floorplan-cases: $(addprefix case-,$(SOC_FLOORPLAN_CASES))
+
+case-soc_floorplan_moved_pin:
+	$(call bad_case,soc_floorplan_moved_pin,$(PYTHON) scripts/check_soc_floorplan.py tests/cases/soc_floorplan_moved_pin.def \
+	  --top-def tests/cases/soc_floorplan_top.def --lef $(SOC_TECH_LEF) --lef $(TOP_PHY_LEF) \
+	  --openroad $(OPENROAD) --klayout-python $(KLAYOUT_PYTHON))

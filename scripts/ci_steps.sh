@@ -56,7 +56,7 @@ flow_group() {
   step "top netlist against its RTL" make equiv_final_top
   step "routed top checks" make routed-top
   step "floorplan checks" make check check-channels check-keepout
-  step "bad cases of the own checks" make check-own-cases check-timing-cases sim-cases
+  step "bad cases of the own checks" make check-own-cases check-timing-cases check-soc-floorplan-cases sim-cases
   step "top early sign-off" make early-top
   wait $partition_pid
   local partition_status=$?

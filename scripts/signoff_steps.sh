@@ -37,7 +37,7 @@ step "flat timing" make flat-timing check-flat-timing
 step "skew and insertion at port registers" make check-port-clocks
 step "scan shift through every chain" make sim-scan-shift
 step "four-state reset of the netlists" make sim-reset-x
-step "bad cases of the own checks" make part_check_cases top_check_test check-own-cases check-timing-cases sim-cases
+step "bad cases of the own checks" make part_check_cases top_check_test check-own-cases check-timing-cases check-soc-floorplan-cases sim-cases
 step "hand-off views" make handoff
 
 for name in "${failures[@]}"; do

@@ -226,7 +226,7 @@ def write_floorplan(top_def, tech_lef, lef_paths, phy_master, partition_master):
 
     # Floorplan text
     # Statements, sections and options follow the DEF language reference, sections File structure
-    # and header, Components, Pins and Blockages.
+    # and header, Components, Pins, and Blockages, fills and slots.
     lines = [
         "VERSION 5.8 ;",
         f"DIVIDERCHAR {header['DIVIDERCHAR']} ;",

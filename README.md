@@ -92,10 +92,12 @@ platform files in `$FLOW_HOME`. The test command, which CI runs, is
     make ci
 
 `make route` takes both levels to GDS, `make images` draws the pictures, `make check` runs the
-floorplan checks, `make handoff` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
-SDC of each level, the PHY's views and the SoC floorplan DEF) into `build/handoff/`, and
-`make signoff` rebuilds both levels from a clean build, runs the sign-off command on each level
-and then the project's own checks (`scripts/signoff_steps.sh`). `build/` holds every result, and
+floorplan checks, `make handoff` writes the hand-off views (GDS, LEF, netlist, Liberty and SPEF at
+three corners and SDC by mode of each level, the partition's port budgets, the PHY's views, the
+flat timing reports and the SoC floorplan DEF) into `build/handoff/`, with a manifest of every
+file's size, checksum and commit, and `make signoff` rebuilds both levels from a clean build,
+runs the sign-off command on each level and then the project's own checks
+(`scripts/signoff_steps.sh`). `build/` holds every result, and
 each stage is redone only when the content of its inputs changes. The top's sign-off DRC needs more
 memory than 47 GB: give the machine swap (r14 and r15 used a 64 GB swap file) before
 `make signoff`. The top's whole sign-off run took 3 hours 25 minutes in r15 at six threads.
