@@ -120,7 +120,7 @@ handoff: route handoff-views $(FLAT_SUMMARIES) check-soc-floorplan
 	  done; \
 	done
 	cp $(PART_BUDGET_SDC) $(HANDOFF)/rnc_partition/
-	cp views/abus_phy.lef views/abus_phy_slow.lib views/abus_phy_typ.lib views/abus_phy_fast.lib views/abus_phy.sv \
+	cp views/abus_phy.lef views/abus_phy_slow.lib views/abus_phy_typ.lib views/abus_phy_fast.lib views/abus_phy.sv tb/abus_phy_pkg.sv \
 	  $(HANDOFF)/abus_phy/
 	for run in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner))); do \
 	  mkdir -p $(HANDOFF)/flat_timing/$$run; \
