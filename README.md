@@ -7,7 +7,8 @@ audio bus, and the eight speaker samples return over the same bus. It is built i
 the registers and the output stage, and four identical hardened partitions (`rnc_partition`,
 four lanes of 16x32 multiply-accumulate and four SRAMs each) that serve two speakers apiece.
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review of the plan is
+in [doc/interface.rst](doc/interface.rst), the integration notes are in
+[doc/integration.rst](doc/integration.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst). The RTL is frozen at commit 23a2ab8.
 
 ![Top level after routing](doc/images/rnc_top_routed.png)
