@@ -49,7 +49,7 @@ partition's of dda8a77.
 | DRC and LVS, partition | no marker, LVS clean | 590 rules of the kit's deck without marker; LVS clean (70,730 instances) | r12, partition sign-off |
 | LVS, top | clean | clean: 158,014 instances, 17,458 nets and 114 ports compared | r15, top sign-off |
 | DRC, top | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release); no database shape missing from the GDS, no cell that differs | r15, top sign-off, with a swap file |
-| Scan chains | every chain shifts | 9 chains of 92 to 3,867 flops shift a pattern, zeros and ones | `make sim-scan-shift` |
+| Scan chains | every chain shifts | 9 chains of 92 to 3,841 flops shift a pattern, zeros and ones | r15, `make sim-scan-shift` |
 | Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | `make sim-reset-x` |
 | Coverage | 90% of lines and branches | partition 98.63% of lines, 98.12% of branches; top 98.88% and 98.42% | r15, sign-off coverage check |
 | Partition cells | about 26,000 | 28,121 synthesized, 34,868 placed | r10 |
