@@ -61,7 +61,7 @@ if {$clock_gating} {
 }
 set_thread_count 4
 
-# Constraints; the shared helper for port budgets lives outside the project
+# Constraints, with the sign-off command's SDC procedures for port budgets (at_mean_arrival)
 read_sdc -read_dir /opt/signoff constraints/$level.flow.sdc
 
 # The RTL's own clock gates stay even where their enable is constant
