@@ -39,8 +39,10 @@ are those of the sign-off's bench check.
      - medium
      - The pending and enable bits and the ``irq`` flop moved to the core domain, and APB reads and
        clears them over the handshake.
-     - Bench run ``irq`` passes at commit 6994546. Sign-off timing of ``irq`` in ``func`` is
-       planned (the early run holds its 4 ns budget)
+     - Bench run ``irq`` passes at commit 6994546. In the top's whole sign-off run (r15) every
+       output has its output delay and the slack check passes all 45 items, so ``irq`` meets its
+       4 ns budget in ``func`` at all three corners. The top's worst output setup slack is
+       +0.811 ns at the slow corner
    * - 4
      - The reset pipeline to the partitions was made of scan flops without bypass. A 0 shifted
        through them reset the partitions during shift, and the partitions entered reset only on a
@@ -48,8 +50,12 @@ are those of the sign-off's bench check.
      - high
      - The raw ``core_rst_n`` goes to a reset synchronizer in each level, which bypasses while
        ``scan_mode`` is 1. No other flop sits on a reset path.
-     - Bench run ``core_reset`` with the clock stopped passes at commit 6994546. Scan shift
-       simulation and crossings check planned
+     - Bench run ``core_reset`` with the clock stopped passes at commit 6994546. The reset
+       synchronizers' flops sit in the scan chains, and the scan shift simulation
+       (``make sim-scan-shift``, r15) on the routed netlists returns every bit of the 2 partition
+       chains and 9 top chains as shifted in, with no unknown after the flush. The top's crossings
+       check passes in r15 with every crossing of ``core_rst_n`` and of its synchronizer listed. It
+       does not search the ``shift`` mode
    * - 5
      - Configuration was committed by a toggle, so a reset of one domain left the two sides
        disagreeing depending on whether an odd or even number of commits had gone before. After a
@@ -83,8 +89,11 @@ are those of the sign-off's bench check.
      - high
      - Each SRAM's pin edge faces a cell band, north-south traffic uses the port column, and read
        data is registered next to the SRAM pins.
-     - Partition placement (run r06): the SRAM read paths have +0.67 ns at the slow corner. Global
-       route still overflows by 1,420 tracks beside the taps and secondary-path strips (open)
+     - Partition placement (run r06): the SRAM read paths have +0.67 ns at the slow corner. The
+       routed partition meets setup by +0.510 ns in sign-off and routes with no open and no router
+       violation (r10, and its whole run in r15). Global routing of that layout still ends 2,935
+       tracks over the flow's reduced layer capacity on 2,112 edges, none short of real tracks
+       (r16), so the overflow itself stays open
    * - 9
      - In a 460 um spine the 416.64 um history SRAM left 43 um, about 180 tracks, for more than
        180 north-south signals of the top.
@@ -99,15 +108,22 @@ are those of the sign-off's bench check.
      - medium
      - TopMetal2 runs east-west over the whole die and TopMetal1 north-south in the spine. The
        partitions keep north-south TopMetal1 supply pins, which each TopMetal2 strap crosses.
-     - Grid check and static IR drop at each level (planned, needs the routed levels)
+     - The sign-off's grid and static IR checks pass at both levels. The partition drops 0.091%
+       (r10, and again in its whole run in r15) and the top 0.068% on VDD and 0.040% on VSS (r15),
+       each against its 1.5% share. The PHY's supply pins drop 0.036% and 0.039% against 2% (own
+       checks, r15)
    * - 11
      - The port column plus the 784.48 um strips left no room for SRAM halos in the partition's
        width, and the 62% figure left out the halos and pin channels.
      - low
      - The outline is re-derived at RTL freeze with the halos and channels. The first estimate is
        1,200 x 1,105 um.
-     - Floorplan check (run r06): 62.9% of the synthesized cells at ``LANES`` = 4. The check at
-       RTL freeze is planned
+     - Floorplan check (run r06): 62.9% of the synthesized cells at ``LANES`` = 4. At RTL freeze
+       the same check gives 62.0% for the frozen RTL's 541,490 um2, with no cell in the SRAM halos
+       (own checks, r15), and the 6.987 mm2 die passes the 7 mm2 goal (r15). The outline is now
+       the die-area goal of both levels' limits (1,438,000 and 6,987,500 um2), and the sign-off's
+       goals check passes at both levels on the r15 layouts (``--only lock,placement,goals`` at
+       commit e8da981)
    * - 12
      - The ERR beat was not tied to the arrival of the frame's microphone samples. With the
        microphones late in the frame, the update used error samples from the previous frame, and a

@@ -715,6 +715,14 @@ clock pin to the PHY pin, because the two clock pins are balanced. A fence flop'
 the fast corner is below that. Hold buffers are therefore expected on the PHY's inputs, and they fit
 easily in the 2.56 ns setup budget.
 
+The PHY's timing views give its launch as a clock-to-output arc (5.2 ns in the slow view, 1.0 ns in
+the fast one) and its input needs as setup and hold checks (5.2 ns and 0.3 ns). The 5% derates
+(``constraints/derates.sdc``) scale cell and net delays but not timing checks, so the launch is
+derated like any cell and the checks are used as the PHY states them. In setup analysis the launch
+becomes 5.46 ns and in hold analysis 0.95 ns. Both move the launch against us, which is the safe
+side. The 5.2 ns setup and 0.3 ns hold are the PHY's own limits at every corner, and nothing makes
+them looser, since the paths to them take the late derate and the capture clock the early one.
+
 Partition ports
 ---------------
 
@@ -726,6 +734,30 @@ edge. The inside keeps 8.0 - 3.0 - 0.24 = 4.76 ns. Either side needs about 1 ns,
 share is left to the partition, whose pins lie up to 400 um from its port registers. The
 partitions' timing views are written from these budgets, and flat timing across both levels checks
 them.
+
+SRAMs at the fast corner
+------------------------
+
+The fast corner times the standard cells with the kit's views at 1.32 V and -40 C, but the kit
+characterizes the SRAMs' fast views at 1.32 V and -55 C (``fast_1p32V_m55C``) and has none at
+-40 C. The SRAMs are therefore timed 15 C colder than the cells around them. At this voltage the
+devices get faster as they cool, as the kit's choice of its coldest temperature for the fast
+corners implies, so the SRAM views are somewhat faster than the SRAMs at -40 C.
+
+Out of the SRAMs this errs on the safe side. The read data's clock-to-output in the view is
+shorter than the SRAM's at -40 C, so every hold check from an SRAM output sees less delay than the
+real path has. With 2.35 ns of clock-to-output on the 512x64 even in the fast view, these checks
+are far from critical anyway.
+
+Into the SRAMs it errs the other way. An SRAM's hold requirement shrinks as it gets faster (on the
+512x64's data inputs, for sharp edges, 1.05 ns in the slow view, 0.64 ns in the typical one and
+0.41 ns in the fast one), so the -55 C view asks for somewhat less hold than the SRAM needs at
+-40 C, and the hold checks into the SRAMs are optimistic by that amount. The kit gives nothing to
+size it. As a rough estimate, even if the whole 0.23 ns between the typical and the fast view came
+from their 80 C of temperature and none from their 0.12 V, the 15 C would be worth about 0.04 ns.
+The worst hold paths of both levels end at SRAM inputs, with +0.073 ns in the partition and
++0.080 ns in the top in the sign-off runs of r15, so they keep that estimate in hand, but not with
+a wide margin.
 
 Sizes and margins
 =================

@@ -70,7 +70,8 @@ Top, checks run on their own
      - open: the partition's whole run r11 says FAIL (below)
 
 The PHY's supply pins drop 0.43 mV on VDD and 0.47 mV on VSS (0.036% and 0.039%, limit 2%) in
-the voltage files of that power and IR run (``make check-phy-ir TOP_IR_DIR=build/lead/top_ir/ir``).
+the voltage files of that power and IR run (``make check-phy-ir``, with ``TOP_IR_DIR`` set to the
+``ir`` folder of that run in a scratch build folder).
 
 The five survivors of the top's draw are those of the earlier runs. Each was read against the RTL
 and tried with the edited bench, which gives no top pin a change with fault-free SRAMs:

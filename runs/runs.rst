@@ -261,3 +261,13 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - 0
      - 0 (sign-off DRC clean)
      - 1.438 mm2, 707,870 um2 cells
+   * - r16_partition_area
+     - e8da981 (layout of dda8a77)
+     - rnc_partition
+     - area by stage and kind of cell from the routed build, layout unchanged
+     - n/a
+     - n/a
+     - n/a
+     - 2,935 over the reduced layer capacity, 0 over the real tracks (global route)
+     - n/a
+     - 541,490 um2 cells synthesized, 707,872 um2 routed

@@ -97,6 +97,23 @@ case-antenna_missing:
 	$(call bad_case,antenna_missing,$(PYTHON) scripts/check_strict_antenna.py tests/cases/antenna_missing.gds \
 	  --top antenna_missing --work $(CHECKS_DIR)/antenna_missing --threads 1 --klayout $(KLAYOUT))
 
+# Partition area by stage
+# One session reads one database, so each stage is dumped in a session of its own.
+PNR ?= $(error PNR is not set: include tools/layout.mk)
+AREA_DIR ?= build/area
+AREA_STAGES := 2_floorplan 3_pdn 4_scan 5_place 6_cts 7_grt 8_route final
+
+.PHONY: partition-area
+partition-area:
+	@mkdir -p $(AREA_DIR)
+	for stage in $(AREA_STAGES); do \
+	  AREA_DB=$(PART_DIR)/$$stage.odb AREA_OUT=$(AREA_DIR)/$$stage.tsv $(PNR) scripts/area_by_stage.tcl \
+	    > $(AREA_DIR)/$$stage.log 2>&1 || { tail -5 $(AREA_DIR)/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/area_by_stage.py --netlist $(PART_DIR)/synth.v --output $(AREA_DIR)/partition_area.rst \
+	  $(foreach stage,$(AREA_STAGES),$(stage)=$(AREA_DIR)/$(stage).tsv)
+	cat $(AREA_DIR)/partition_area.rst
+
 # SoC floorplan
 # The writer reads the floorplan back in OpenROAD and keeps it only when the database matches.
 soc-floorplan: $(SOC_FLOORPLAN)
