@@ -667,8 +667,8 @@ core-side accesses until the core side reports its handshake idle. A stale ackno
 never completes a new access.
 
 Scan replaces all flops. Core chain *i* (0 to 7) runs from ``scan_in[i]`` through a segment of top
-flops and then partition *i*/2's chain *i* mod 2 to ``scan_out[i]``, 3,675 to 3,869 flops each (3,356 in the
-partition and 319 to 513 in the top). The APB domain has a separate chain of 92 flops on
+flops and then partition *i*/2's chain *i* mod 2 to ``scan_out[i]``, 3,681 to 3,841 flops each in the
+layout of r15 (3,366 in the partition and 315 to 475 in the top). The APB domain has a separate chain of 92 flops on
 ``scan_in[8]`` and ``scan_out[8]``. The scan outputs are tied low in the RTL and the chains are
 stitched by location after the first global placement. The top's segments are taken from the
 spine quadrant next to their partition and run towards its pins. No chain ends on a
