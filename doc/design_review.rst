@@ -4,8 +4,9 @@ Design review
 
 Before design work the plan was reviewed by engineers who had no part in it and saw only the
 requirements and the plan. They worked concrete cases through it and recomputed its budgets, and the
-plan was fixed as below. The first eleven rows come from that review. The last three came from a
-second reading of the fixed plan. Tests marked planned have not run yet, and the bench results
+plan was fixed as below. The first eleven rows come from that review. Rows 12 to 14 came from a
+second reading of the fixed plan, and row 15 from reading the RTL against the sign-off's mutant
+runs. Tests marked planned have not run yet, and the bench results
 are those of the sign-off's bench check.
 
 .. list-table::
@@ -148,3 +149,12 @@ are those of the sign-off's bench check.
      - After an APB reset the APB side holds its request low and stalls new core-side accesses
        until the core side reports its handshake idle.
      - Bench run ``apb_reset`` passes at commit 6994546
+   * - 15
+     - The broadcast input's skid buffer (``bc_rx``) loads its second entry under a ``count == 2``
+       term on a pop. No input reaches a state in which that term changes an output. ``bc_ready``
+       is registered and rises only when the beat already offered and a new one both fit, so the
+       count never exceeds 2, and every path into count 2 loads the second entry.
+     - low
+     - None. The frozen RTL keeps the term, which no input reaches.
+     - The partition's mutant 4 inverts the term and survives every run. That no input reaches it
+       rests on reading the RTL, and no formal proof was completed

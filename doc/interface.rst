@@ -426,7 +426,10 @@ Partition ports
 ===============
 
 Each port is registered inside the partition next to its pin, and all ports are on ``core_clk``.
-Data outputs that are valid only with a strobe have no reset.
+Data outputs that are valid only with a strobe have no reset. For an input, the Reset column gives
+the value that the top drives while the core reset is asserted. The outputs take their reset values
+as soon as ``core_rst_n`` falls, before the next clock edge, because the partition's reset
+synchronizer is reset asynchronously.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +453,7 @@ Data outputs that are valid only with a strobe have no reset.
    * - ``bc_valid``
      - in
      - 1
-     -
+     - 0
      - Beat valid
    * - ``bc_kind``
      - in
@@ -470,7 +473,7 @@ Data outputs that are valid only with a strobe have no reset.
    * - ``coef_req``
      - in
      - 1
-     -
+     - 0
      - Coefficient request, one-cycle strobe
    * - ``coef_we``
      - in
@@ -515,22 +518,22 @@ Data outputs that are valid only with a strobe have no reset.
    * - ``cfg_adapt_en``
      - in
      - 1
-     -
+     - 0
      - Adaptation on
    * - ``cfg_freeze``
      - in
      - 2
-     -
+     - 0
      - Freeze per local speaker
    * - ``cfg_mu``
      - in
      - 15
-     -
+     - 0
      - Step size, unsigned
    * - ``cfg_leak``
      - in
      - 5
-     -
+     - 0
      - Leak shift
    * - ``sts_busy``
      - out
@@ -540,7 +543,7 @@ Data outputs that are valid only with a strobe have no reset.
    * - ``bist_start``
      - in
      - 1
-     -
+     - 0
      - BIST start, one-cycle strobe
    * - ``bist_busy``
      - out
@@ -615,7 +618,9 @@ The top raises ``coef_req`` for one cycle together with ``coef_we``, ``coef_addr
 request only while its sequencer is idle, with no beat in process and none waiting, and never during
 reset, init or BIST. It answers every request with exactly one ``coef_ack``. A beat that is waiting
 goes ahead of a waiting request. A request therefore waits at most until the current beat stream
-ends, and an access in service holds ``bc_ready`` low until its ``coef_ack``. A request strobe that
+ends, and an access in service holds ``bc_ready`` low until its ``coef_ack``. The SRAM access is
+issued only once ``bc_ready`` is low and is acknowledged six cycles later, so ``bc_ready`` is low in
+the cycle of every ``coef_ack`` and in the six cycles before it. A request strobe that
 arrives during the partition's reset is lost, but the top is then in reset as well.
 
 .. list-table::
@@ -644,8 +649,11 @@ BIST port
 ---------
 
 The top raises ``bist_start`` for one cycle only while all partitions are idle. ``bist_busy`` rises
-in the next cycle and falls when the March test and the init that follows it are done.
-``bist_fail`` is valid from the fall of ``bist_busy`` and held until the next start.
+in the next cycle and falls when the March test and the init that follows it are done. In the cycle
+in which it falls, ``sts_busy`` falls as well and ``bc_ready`` rises, unless a coefficient request
+is waiting, which is then served first. ``bist_fail`` is valid from the fall of ``bist_busy`` and
+held until the next start. After a core reset, ``bist_busy`` stays 0 until the next ``bist_start``,
+also during the init, and ``bist_fail`` stays 0 until the first BIST run ends.
 
 Resets
 ======
@@ -653,6 +661,31 @@ Resets
 A port never accepts a transfer while the logic behind it is in reset. The partitions hold
 ``bc_ready`` and ``coef_ack`` low, the top holds ``tx_data`` and ``reg_req`` at 0, and the APB side
 refuses core-side accesses as described below.
+
+Partition release
+-----------------
+
+Each partition releases the raw core reset through its own two-flop synchronizer and then zeroes
+its four SRAMs in 512 cycles. Counting edge 1 as the first rising edge of ``core_clk`` at which
+``core_rst_n`` is high, the partition pins behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Partition pins
+   * - 1 and 2
+     - All outputs keep their reset values. A ``coef_req`` strobe in the cycle that ends at edge 2
+       or earlier is lost.
+   * - 3
+     - ``sts_busy`` rises and the init starts. From the cycle that ends at edge 3, a ``coef_req``
+       strobe is taken and waits for the end of the init.
+   * - 515
+     - ``sts_busy`` falls and ``bc_ready`` rises, so the first beat can move in the cycle after
+       edge 515. A coefficient request that is waiting is served first, with ``bc_ready`` low.
+
+The init after a BIST run ends in the same way, in the cycle in which ``bist_busy`` falls.
 
 Core reset alone
 ----------------

@@ -51,6 +51,12 @@ output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# The partition's own pins: reset values, release and init timing, the coefficient port and BIST status
+[[extra_bench]]
+top = "partition_tb"
+files = ["tb/partition_boundary.sv", "tb/partition_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

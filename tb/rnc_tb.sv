@@ -17,6 +17,9 @@ module rnc_tb;
   localparam int     MAX_ERRORS       = 10;
   localparam int     FRAME_CYCLES     = 31250;
   localparam int     SLOT_SPACING     = 3906;
+  localparam int     MARCH_CYCLES     = 5120;
+  localparam int     RESET_SWEEP_FIRST = 10;
+  localparam int     RESET_SWEEP_LAST  = 17;
 
   // Clocks, resets, pins
   logic        core_clk = 1'b0;
@@ -1004,6 +1007,9 @@ module rnc_tb;
         end
         begin
           core_cycles(150);
+
+          // Asserted between two edges, since the reset is asynchronous
+          #(core_period_ns * 0.3);
           reset_time = $time;
           assert_core_reset();
         end
@@ -1090,6 +1096,29 @@ module rnc_tb;
       configure(15'h0080, 5'd0, 1'b1);
       load_sparse(2, 26);
       quick_frames(1);
+
+      // Reset in each core cycle around the request of an idle coefficient write to each
+      // partition, so that one reset falls while the request strobe is at the partition's pins.
+      // The init zeroes the SRAMs after the release, so the word reads 0 whether or not the
+      // write landed first.
+      for (int part = 0; part < 4; part++) begin
+        for (int offset = RESET_SWEEP_FIRST; offset <= RESET_SWEEP_LAST; offset++) begin
+          wait_idle();
+          fork
+            apb_access(1'b1, coef_address(part, tap_address(1, 2, offset)), 32'hC0DE_0000 + offset, data, error, cut);
+            begin
+              core_cycles(offset);
+              #(core_period_ns * 0.3);
+              assert_core_reset();
+            end
+          join
+          core_cycles(10);
+          release_core_reset();
+          apb_cycles(6);
+          wait_init();
+          check_coef(part, tap_address(1, 2, offset));
+        end
+      end
 
       // Both resets together, the handshake starting from idle on both sides
       wait_idle();
@@ -1528,6 +1557,20 @@ module rnc_tb;
       wait_init();
       check_reg(ADDR_BIST_STATUS);
       check_reg(ADDR_IRQ_PENDING);
+
+      // A core reset in the partitions' own init after their March, while STATUS still reads 0x4
+      wait_idle();
+      write_reg(ADDR_BIST_CTRL, 32'h1);
+      core_cycles(MARCH_CYCLES + 256);
+      apb_read(ADDR_STATUS, status, error);
+      if (error || status != 32'h4) begin
+        fail($sformatf("STATUS %h late in the partitions' BIST, expected 4", status));
+      end
+      assert_core_reset();
+      core_cycles(10);
+      release_core_reset();
+      wait_init();
+      check_reg(ADDR_BIST_STATUS);
 
       // A START during the init after a core reset is held until the init ends
       wait_idle();
