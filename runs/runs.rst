@@ -271,3 +271,13 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - 2,935 over the reduced layer capacity, 0 over the real tracks (global route)
      - n/a
      - 541,490 um2 cells synthesized, 707,872 um2 routed
+   * - r17_partition_pins
+     - d52bb0d
+     - both
+     - bench of the partition's pins; mutants partition 27 of 30 (bar 26), top 25 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -39,7 +39,7 @@ partition's of dda8a77.
 | Anti-noise latency | at most 290 cycles | 28 cycles | sign-off bench check, workload run |
 | Cycles a sample | at most 31,250 | 2,653 | sign-off bench check, workload run |
 | Die | 1.3:1, at most 7 mm2 | 3,013.92 x 2,318.40 um, 6.987 mm2, 1.300:1 | RTL freeze |
-| Partition utilization | 62% at RTL freeze | 62.0% of the synthesized netlist (541,490 um2), 88.3% placed with scan, tree and repair | RTL freeze, r10 |
+| Partition utilization | 62% at RTL freeze | 62.0% of the synthesized netlist (541,490 um2); routed cells fill 85.0% of the rows (88.3% of the core with the SRAMs) | RTL freeze, r16 |
 | Channels between partitions | at most 40 um | 20.16 um | r15, `make check-channels` |
 | PHY keep-out | no cell in its 25 um halo | none of 158,013 components | r15, `make check-keepout` |
 | Static IR drop, partition | 1.5% | 0.09% (1.09 mV) | r10, partition sign-off |
@@ -77,12 +77,14 @@ detailed routing at both levels, proves both final netlists equal to the RTL, ru
 sign-off's lock, design, bench, mutants and coverage checks and its routed checks, and the own
 checks' bad cases.
 
-Open: the mutant bars are missed at both levels (top 25 of 30 in r15, partition 24 of 30 in r15,
-bar 26), and the top's levels check stays open on the partition's mutant bar.
-Since r14 the benches' own SRAM models take a stuck cell from a plusarg, and a BIST run with a
-stuck cell catches the partition's BIST data mutant. Each other survivor was read against the RTL
-and tried with the bench, and none changes a top pin, which is not a proof. Every open item
-stands with its figure in [signoff/pending](signoff/pending). The design is not signed off.
+Open: the top's mutant bar is missed (25 of 30, bar 26), and the design is not signed off.
+The partition now catches 27 of 30 with a bench of its own pins (`tb/partition_tb.sv`), which
+its sign-off runs beside the top-level bench (`--only` runs of r17). The top's five survivors
+show at no pin that its benches may watch, since a bench may not reach inside the design. Two
+change only partition pins between a reset's assertion and the next edge, which the partition
+bench catches for the same fault made there, and the other three were read against the RTL,
+which is not a proof. A clean `make signoff` at this commit (r18) is the release run of
+release 1.0. Every open item stands with its figure in [signoff/pending](signoff/pending).
 
 ## Building and testing
 
