@@ -49,7 +49,7 @@
       "+test=diverge +seed=2",
       "+test=frames +seed=5",
       "+test=bist",
-      "+test=bist_stuck +sram_stuck=512:64:33:7:1",
+      "+test=bist_stuck +sram_stuck=512:64:33:7:1 +sram_coupling=256:64:200:20:40:0",
       "+test=irq",
       "+test=regs",
       "+test=history"

@@ -850,9 +850,12 @@ the following runs.
        that waits for it, and ignored frames.
    * - ``bist_stuck``
      - BIST with one cell stuck in every SRAM of one size (``+sram_stuck``, cell 33, bit 7 of
-       each 512x64 SRAM stuck at 1): ``BIST_STATUS`` must hold DONE, FAIL and exactly the fail bits
-       of those SRAMs, after a first and a second run. The stuck cell comes from the benches' own
-       SRAM models (``tb/sram_models.sv``), which otherwise behave as the kit's functional model.
+       each 512x64 SRAM stuck at 1) and one idempotent coupling fault in every SRAM of another
+       (``+sram_coupling``, in each 256x64 SRAM a rise of bit 40 of word 200 clears bit 40 of
+       word 20, which only the ascending r1 w0 element of March C- finds). ``BIST_STATUS`` must
+       hold DONE, FAIL and exactly the fail bits of those SRAMs, after a first and a second run.
+       The faults come from the benches' own SRAM models (``tb/sram_models.sv``), which otherwise
+       behave as the kit's functional model.
    * - ``irq``
      - Each interrupt source with its enable, the ``irq`` output and clearing by W1C.
 

@@ -1588,24 +1588,10 @@ module rnc_tb;
       finish_checks();
     endtask
 
-    // BIST with one stuck cell in every SRAM of one size, from the SRAM models' plusarg
-    // +sram_stuck=WORDS:BITS:ADDRESS:BIT:VALUE. BIST_STATUS must then hold DONE, FAIL and
-    // the fail bits of exactly those SRAMs (bit 4 ref_hist, bit 5 + 4p + i for SRAM i of
+    // Fail map bits of every SRAM of one size (bit 0 ref_hist, bit 1 + 4p + i for SRAM i of
     // partition p: 0 fxh0, 1 fxh1, 2 taps, 3 spath)
-    task run_bist_stuck();
-      string arg;
-      int words;
-      int bits;
-      int address;
-      int bit_index;
-      int value;
+    function logic [16:0] size_fail_map(int words, int bits);
       logic [16:0] fail_map;
-      logic [31:0] expected;
-      if (!$value$plusargs("sram_stuck=%s", arg) ||
-          $sscanf(arg, "%d:%d:%d:%d:%d", words, bits, address, bit_index, value) != 5) begin
-        fail("bist_stuck needs +sram_stuck=WORDS:BITS:ADDRESS:BIT:VALUE");
-        finish_run();
-      end
       fail_map = '0;
       if (words == 256 && bits == 32) begin
         fail_map[0] = 1'b1;
@@ -1618,9 +1604,46 @@ module rnc_tb;
           fail_map[4 + 4 * p] = 1'b1;
         end
       end
+      return fail_map;
+    endfunction
+
+    // BIST with one stuck cell in every SRAM of one size, from the SRAM models' plusarg
+    // +sram_stuck=WORDS:BITS:ADDRESS:BIT:VALUE, and optionally one coupling fault in every SRAM
+    // of a size from +sram_coupling=WORDS:BITS:AGGRESSOR:VICTIM:BIT:VALUE. March C- finds
+    // both kinds wherever their cells lie, so BIST_STATUS must hold DONE, FAIL and the fail
+    // bits of exactly those SRAMs
+    task run_bist_stuck();
+      string arg;
+      int words;
+      int bits;
+      int address;
+      int victim;
+      int bit_index;
+      int value;
+      logic [16:0] fail_map;
+      logic [16:0] coupled_map;
+      logic [31:0] expected;
+      if (!$value$plusargs("sram_stuck=%s", arg) ||
+          $sscanf(arg, "%d:%d:%d:%d:%d", words, bits, address, bit_index, value) != 5) begin
+        fail("bist_stuck needs +sram_stuck=WORDS:BITS:ADDRESS:BIT:VALUE");
+        finish_run();
+      end
+      fail_map = size_fail_map(words, bits);
       if (fail_map == '0) begin
         fail($sformatf("sram_stuck=%s names no SRAM of the design", arg));
         finish_run();
+      end
+      if ($value$plusargs("sram_coupling=%s", arg)) begin
+        if ($sscanf(arg, "%d:%d:%d:%d:%d:%d", words, bits, address, victim, bit_index, value) != 6) begin
+          fail("sram_coupling needs WORDS:BITS:AGGRESSOR:VICTIM:BIT:VALUE");
+          finish_run();
+        end
+        coupled_map = size_fail_map(words, bits);
+        if (coupled_map == '0) begin
+          fail($sformatf("sram_coupling=%s names no SRAM of the design", arg));
+          finish_run();
+        end
+        fail_map = fail_map | coupled_map;
       end
       expected = {11'h0, fail_map, 2'b00, 1'b1, 1'b1};
 

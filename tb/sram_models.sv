@@ -7,8 +7,12 @@
 //
 // One cell of one SRAM size can be made stuck, so that a bench can check that BIST finds it:
 //   +sram_stuck=WORDS:BITS:ADDRESS:BIT:VALUE      for example +sram_stuck=512:64:300:5:0
-// The cell then reads VALUE in every instance of that size, whatever was written. Without the
-// plusarg the models have no fault.
+// The cell then reads VALUE in every instance of that size, whatever was written.
+//
+// One idempotent coupling fault can be added the same way:
+//   +sram_coupling=WORDS:BITS:AGGRESSOR:VICTIM:BIT:VALUE  for example +sram_coupling=256:64:200:20:40:0
+// A write that takes bit BIT of word AGGRESSOR from 0 to 1 then also sets bit BIT of word VICTIM
+// to VALUE. Without the plusargs the models have no fault.
 
 module rnc_sram_model #(
   parameter int WORDS = 256,
@@ -42,11 +46,19 @@ module rnc_sram_model #(
   int              stuck_bit;
   int              stuck_value;
 
+  // Coupling fault, from the plusarg
+  bit              coupled;
+  int              aggressor;
+  int              victim;
+  int              coupled_bit;
+  int              coupled_value;
+
   initial begin
     string arg;
     int    words;
     int    bits;
     stuck = 1'b0;
+    coupled = 1'b0;
     if ($value$plusargs("sram_stuck=%s", arg)) begin
       if ($sscanf(arg, "%d:%d:%d:%d:%d", words, bits, stuck_address, stuck_bit, stuck_value) != 5) begin
         $error("sram_stuck=%s: expected WORDS:BITS:ADDRESS:BIT:VALUE", arg);
@@ -56,6 +68,18 @@ module rnc_sram_model #(
           $error("sram_stuck=%s: cell outside a %0dx%0d SRAM", arg, WORDS, BITS);
         end else begin
           stuck = 1'b1;
+        end
+      end
+    end
+    if ($value$plusargs("sram_coupling=%s", arg)) begin
+      if ($sscanf(arg, "%d:%d:%d:%d:%d:%d", words, bits, aggressor, victim, coupled_bit, coupled_value) != 6) begin
+        $error("sram_coupling=%s: expected WORDS:BITS:AGGRESSOR:VICTIM:BIT:VALUE", arg);
+      end else if (words == WORDS && bits == BITS) begin
+        if (aggressor < 0 || aggressor >= WORDS || victim < 0 || victim >= WORDS || aggressor == victim ||
+            coupled_bit < 0 || coupled_bit >= BITS || coupled_value < 0 || coupled_value > 1) begin
+          $error("sram_coupling=%s: cells outside a %0dx%0d SRAM", arg, WORDS, BITS);
+        end else begin
+          coupled = 1'b1;
         end
       end
     end
@@ -88,11 +112,22 @@ module rnc_sram_model #(
     return result;
   endfunction
 
+  // The victim word after the aggressor's rising bit
+  function automatic logic [BITS-1:0] coupled_word(input logic [BITS-1:0] word);
+    logic [BITS-1:0] result;
+    result = word;
+    result[coupled_bit] = coupled_value[0];
+    return result;
+  endfunction
+
   assign written = held(addr, (memory[addr] & ~bm) | (din & bm));
 
   always @(posedge clk) begin
     if (men && wen) begin
       memory[addr] <= written;
+      if (coupled && int'(addr) == aggressor && !memory[addr][coupled_bit] && written[coupled_bit]) begin
+        memory[victim] <= held(AW'(victim), coupled_word(memory[victim]));
+      end
       if (ren) begin
         dout <= written;
       end
