@@ -11,12 +11,12 @@ line pins and the VDD and VSS straps on TopMetal2. The function behind these por
 map are given in the interface specification, and the design in the specification. These notes
 cover what the SoC needs to place, supply, clock, test and start the block.
 
-The figures come from the runs in ``runs/`` on the frozen RTL (commit 23a2ab8). The top's layout is
-that of commit c90f592 and its first whole sign-off run r15. The partition's layout is that of
-commit dda8a77, and its fifth whole sign-off run (also recorded in r15) ran at commit c83ca5c on
-the same GDS. As of r15 the design is not signed off (see `Sign-off status`_). In the bench's
-workload run of r15 the anti-noise leaves the PHY 28 core cycles after the frame's last reference
-sample arrives (limit 290).
+The figures come from the runs in ``runs/`` on the frozen RTL (commit 23a2ab8). Release 1.0 is
+commit 49baf1a, and its release run r18 rebuilt both levels from a clean checkout to the same GDS
+files as r15 (the top's layout of commit c90f592, the partition's of dda8a77). Figures that name
+r15 are the same in r18. The partition is signed off, and the top is not (see `Sign-off status`_).
+In the bench's workload run the anti-noise leaves the PHY 28 core cycles after the frame's last
+reference sample arrives (limit 290).
 
 Outline and placement
 =====================
@@ -710,8 +710,9 @@ Estimates and stand-in views
 Sign-off status
 ===============
 
-As of r15 neither level is signed off. Both whole sign-off runs end OPEN, and every open item
-stands in ``signoff/pending`` with its figure.
+The release run r18 (``make signoff`` from a clean checkout at commit 49baf1a, release 1.0)
+signs off the partition. The top passes every check but its mutant bar, so the design is not
+signed off at the top. The open item stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -722,16 +723,19 @@ stands in ``signoff/pending`` with its figure.
      - Verdict
      - Open
    * - ``rnc_partition``
-     - r15, c83ca5c (layout dda8a77)
-     - OPEN, 28 checks passed
-     - mutants, 24 of 30 caught (80%, bar 85%)
+     - r18, 49baf1a
+     - PASS, 30 checks passed
+     - nothing
    * - ``rnc_top``
-     - r15, c90f592
-     - OPEN, 29 checks passed
-     - mutants, 25 of 30 caught (83.3%, bar 85%), and the levels check, which waits for the
-       partition
+     - r18, 49baf1a
+     - OPEN
+     - mutants, 25 of 30 caught (83.3%, bar 85%)
 
-The own checks of r15 (flat timing, port clocks, channels, keep-out, PHY IR drop, strict antennas,
+After the release, commit dec4535 adds a coupling fault to the BIST run of the testbench, and the
+top's mutant check then passes with 26 of 30 in an ``--only`` run (r19). No whole run of the top
+has been made at that commit.
+
+The own checks of r18 (flat timing, port clocks, channels, keep-out, PHY IR drop, strict antennas,
 scan shift and four-state reset simulations) passed. The following were not run or were left out:
 
 * the kit's extra DRC rules and the density check, at both levels,
@@ -745,7 +749,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff/``. Each file's run and commit are those of
-the release run, and ``MANIFEST.tsv`` lists every file with its size, MD5 and commit.
+the release run r18 at commit 49baf1a, and ``MANIFEST.tsv`` lists every file with its size, MD5
+and commit.
 
 .. list-table::
    :header-rows: 1
@@ -759,80 +764,80 @@ the release run, and ``MANIFEST.tsv`` lists every file with its size, MD5 and co
        empty ``abus_phy``)
      - ``make handoff``
      - ``flow/top_final.tcl``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_top/rnc_top.lef``
      - ``make handoff``
      - ``flow/top_abstract.tcl``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_top/rnc_top_slow.lib``, ``rnc_top_typ.lib``, ``rnc_top_fast.lib``
      - ``make handoff``
      - ``flow/top_abstract.tcl``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_top/rnc_top.v``
      - ``make handoff``
      - ``flow/top_final.tcl``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_top/rnc_top_slow.spef``, ``rnc_top_typ.spef``, ``rnc_top_fast.spef``
      - ``make handoff``
      - ``scripts/extract_spef.tcl``, the router's extraction of the final database with the
        platform's rules scaled by ``scripts/scale_rcx_capacitance.py``, one session a corner
-     - release run
+     - r18, 49baf1a
    * - ``rnc_top/rnc_top.func.sdc``, ``rnc_top.shift.sdc``
      - ``make handoff``
      - ``flow/top_abstract.tcl`` from ``constraints/rnc_top.*.sdc``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_partition/rnc_partition.gds``
      - ``make handoff``
      - ``flow/partition_final.tcl``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_partition/rnc_partition.lef``
      - ``make handoff``
      - ``flow/partition_abstract.tcl``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_partition/rnc_partition_slow.lib``, ``rnc_partition_typ.lib``,
        ``rnc_partition_fast.lib``
      - ``make handoff``
      - ``flow/partition_abstract.tcl``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_partition/rnc_partition.v``
      - ``make handoff``
      - ``flow/partition_final.tcl``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_partition/rnc_partition_slow.spef``, ``rnc_partition_typ.spef``,
        ``rnc_partition_fast.spef``
      - ``make handoff``
      - ``scripts/extract_spef.tcl``, as for the top
-     - release run
+     - r18, 49baf1a
    * - ``rnc_partition/rnc_partition.func.sdc``, ``rnc_partition.shift.sdc``
      - ``make handoff``
      - ``flow/partition_abstract.tcl`` from ``constraints/rnc_partition.*.sdc``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_partition/rnc_partition.budgets.sdc`` (port budgets)
      - ``make handoff``
      - ``scripts/partition_budgets.tcl``, the views' constraints as the timer holds them at the
        slow corner
-     - release run
+     - r18, 49baf1a
    * - ``abus_phy/abus_phy.lef``
      - ``make handoff``
      - ``views/make_abus_phy_lef.py``
-     - release run
+     - r18, 49baf1a
    * - ``abus_phy/abus_phy_slow.lib``, ``abus_phy_typ.lib``, ``abus_phy_fast.lib``
      - ``make handoff``
      - ``views/make_abus_phy_lib.py``
-     - release run
+     - r18, 49baf1a
    * - ``abus_phy/abus_phy.sv``
      - ``make handoff``
      - hand-written (``views/abus_phy.sv``), with the package it imports (``abus_phy_pkg.sv``)
-     - release run
+     - r18, 49baf1a
    * - ``flat_timing/`` (``func`` and ``shift``, slow and fast)
      - ``make handoff``
      - ``scripts/flat_timing.tcl``, ``scripts/port_clocks_report.tcl``
-     - release run
+     - r18, 49baf1a
    * - ``rnc_top_floorplan.def``
      - ``make handoff``
      - ``scripts/write_soc_floorplan.py``
-     - release run
+     - r18, 49baf1a
    * - ``MANIFEST.tsv`` (file, size, MD5, commit)
      - ``make handoff``
      - ``make handoff``
-     - release run
+     - r18, 49baf1a

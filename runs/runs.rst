@@ -281,3 +281,33 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - n/a
      - n/a
      - n/a
+   * - r18_release
+     - 49baf1a
+     - rnc_partition
+     - release run, ``make signoff`` from a clean checkout; SIGNOFF PASS, 30 checks
+     - +0.510 (sign-off)
+     - 0
+     - +0.073
+     - n/a
+     - 0 (sign-off DRC clean)
+     - 1.438 mm2, 707,872 um2 cells
+   * - r18_release
+     - 49baf1a
+     - rnc_top
+     - release run, ``make signoff`` from a clean checkout; SIGNOFF OPEN on mutants alone (25 of 30), 30 checks passed
+     - +0.203 (sign-off)
+     - 0
+     - +0.080
+     - n/a
+     - 0 (sign-off DRC clean in 590 rules)
+     - 6.987 mm2
+   * - r19_coupling_fault
+     - dec4535
+     - both
+     - coupling fault in the BIST run; top mutants 26 of 30 (bar 26) in an ``--only`` run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
