@@ -73,9 +73,9 @@ hand-off views, the SoC floorplan DEF and its check, and the integration notes.
 
 Open at the release: the top's mutant bar. After the release, commit dec4535 adds a coupling
 fault to the BIST run with a stuck cell (r19), which catches the top's BIST address mutant, and the
-top's mutant check then passes with 26 of 30 in an `--only` run. Its four survivors show at no pin
-that the top's benches may watch (a bench may not reach inside the design), by reading the RTL,
-which is not a proof. `signoff/pending` is empty from that commit on. No whole run of the top has
+top's mutant check then passes with 26 of 30 in an `--only` run. Reading the RTL, its four
+remaining survivors show at no pin that the top's benches may watch (a bench may not reach inside
+the design), which is not a proof. `signoff/pending` is empty from that commit on. No whole run of the top has
 been made at it, so the top is not signed off until the next clean `make signoff` passes.
 The partition's global-route overflow stays open in doc/design_review.rst (row 8, r16).
 
