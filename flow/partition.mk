@@ -56,7 +56,7 @@ $(PART_DIR)/6_cts.md5: $(PART_DIR)/5_place.md5 $(sort $(PART_SDC_FILES)) $(PART_
 $(PART_DIR)/7_grt.md5: $(PART_DIR)/6_cts.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_grt.tcl FORCE
 	$(part_checksum)
 $(PART_DIR)/8_route.md5: $(PART_DIR)/7_grt.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_route.tcl \
-  scripts/scale_rcx_capacitance.py $(LAYOUT_HOOKS) FORCE
+  $(PART_DIR)/rcx_slow.rules $(LAYOUT_HOOKS) FORCE
 	$(part_checksum)
 $(PART_DIR)/final.md5: $(PART_DIR)/8_route.md5 $(sort $(PART_SDC_FILES)) $(PART_SETTINGS) flow/partition_final.tcl \
   $(LAYOUT_HOOKS) FORCE
@@ -84,16 +84,18 @@ $(PART_DIR)/6_cts.odb: $(PART_DIR)/6_cts.md5 | $(PART_DIR)/5_place.odb
 	$(PART_ENV) $(PNR) flow/partition_cts.tcl > $(PART_DIR)/6_cts.log 2>&1 || { tail -30 $(PART_DIR)/6_cts.log; exit 1; }
 $(PART_DIR)/7_grt.odb: $(PART_DIR)/7_grt.md5 | $(PART_DIR)/6_cts.odb
 	$(PART_ENV) $(PNR) flow/partition_grt.tcl > $(PART_DIR)/7_grt.log 2>&1 || { tail -30 $(PART_DIR)/7_grt.log; exit 1; }
-# Extraction rules of the sign-off's slow corner, whose capacitance is 12% above the platform's
+# Extraction rules of the sign-off's slow corner, whose capacitance is 12% above the platform's.
+# The rules are written on every call and replaced only when they change, and 8_route.md5 holds
+# their content, so that a new factor, a new scaling script or new platform rules reroute the
+# partition, and a new date alone does not.
 PART_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 PART_SLOW_RC_SCALE ?= 1.12
-$(PART_DIR)/rcx_slow.rules: scripts/scale_rcx_capacitance.py
+$(PART_DIR)/rcx_slow.rules: FORCE
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scale_rcx_capacitance.py $(PART_RCX_RULES) $(PART_SLOW_RC_SCALE) $@
+	@$(PYTHON) scripts/scale_rcx_capacitance.py $(PART_RCX_RULES) $(PART_SLOW_RC_SCALE) $@.new > /dev/null
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: rules changed"; fi
 
-# The rules follow from the scaling script, whose content 8_route.md5 holds, so they are needed only in
-# order: a new date on them alone must not reroute the partition.
-$(PART_DIR)/8_route.odb: $(PART_DIR)/8_route.md5 | $(PART_DIR)/7_grt.odb $(PART_DIR)/rcx_slow.rules
+$(PART_DIR)/8_route.odb: $(PART_DIR)/8_route.md5 | $(PART_DIR)/7_grt.odb
 	$(PART_ENV) $(PNR) flow/partition_route.tcl > $(PART_DIR)/8_route.log 2>&1 || { tail -30 $(PART_DIR)/8_route.log; exit 1; }
 $(PART_DIR)/final.gds: $(PART_DIR)/final.md5 | $(PART_DIR)/8_route.odb
 	$(PART_ENV) $(PNR) flow/partition_final.tcl > $(PART_DIR)/final.log 2>&1 || { tail -30 $(PART_DIR)/final.log; exit 1; }
