@@ -11,10 +11,10 @@ line pins and the VDD and VSS straps on TopMetal2. The function behind these por
 map are given in the interface specification, and the design in the specification. These notes
 cover what the SoC needs to place, supply, clock, test and start the block.
 
-The figures come from the runs in ``runs/`` on the frozen RTL (commit 23a2ab8). Release 1.0 is
-commit 49baf1a, and its release run r18 rebuilt both levels from a clean checkout to the same GDS
-files as r15 (the top's layout of commit c90f592, the partition's of dda8a77). Figures that name
-r15 are the same in r18. The partition is signed off, and the top is not (see `Sign-off status`_).
+The figures come from the runs in ``runs/`` on the frozen RTL (commit 23a2ab8). Release 1.1 is
+commit 6224573, and its release run r20 rebuilt both levels from a clean checkout to the same GDS
+files as r15 and r18 (the top's layout of commit c90f592, the partition's of dda8a77). Figures that
+name r15 or r18 are the same in r20. Both levels are signed off (see `Sign-off status`_).
 In the bench's workload run the anti-noise leaves the PHY 28 core cycles after the frame's last
 reference sample arrives (limit 290).
 
@@ -710,9 +710,8 @@ Estimates and stand-in views
 Sign-off status
 ===============
 
-The release run r18 (``make signoff`` from a clean checkout at commit 49baf1a, release 1.0)
-signs off the partition. The top passes every check but its mutant bar, so the design is not
-signed off at the top. The open item stands in ``signoff/pending`` with its figure.
+The release run r20 (``make signoff`` from a clean checkout at commit 6224573, release 1.1)
+signs off both levels, and ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -723,19 +722,19 @@ signed off at the top. The open item stands in ``signoff/pending`` with its figu
      - Verdict
      - Open
    * - ``rnc_partition``
-     - r18, 49baf1a
+     - r20, 6224573
      - PASS, 30 checks passed
      - nothing
    * - ``rnc_top``
-     - r18, 49baf1a
-     - OPEN
-     - mutants, 25 of 30 caught (83.3%, bar 85%)
+     - r20, 6224573
+     - PASS, 31 checks passed
+     - nothing
 
-After the release, commit dec4535 adds a coupling fault to the BIST run of the testbench, and the
-top's mutant check then passes with 26 of 30 in an ``--only`` run (r19). No whole run of the top
-has been made at that commit.
+Release 1.0 (commit 49baf1a, r18) had ended OPEN at the top on its mutant bar (25 of 30 against
+26). Release 1.1 adds a coupling fault to the BIST run of the testbench (r19), which takes the top
+to 26 of 30; its RTL, constraints and layout are those of release 1.0.
 
-The own checks of r18 (flat timing, port clocks, channels, keep-out, PHY IR drop, strict antennas,
+The own checks of r20 (flat timing, port clocks, channels, keep-out, PHY IR drop, strict antennas,
 scan shift and four-state reset simulations) passed. The following were not run or were left out:
 
 * the kit's extra DRC rules and the density check, at both levels,
@@ -749,7 +748,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff/``. Each file's run and commit are those of
-the release run r18 at commit 49baf1a, and ``MANIFEST.tsv`` lists every file with its size, MD5
+the release run r20 at commit 6224573, and ``MANIFEST.tsv`` lists every file with its size, MD5
 and commit.
 
 .. list-table::
@@ -764,80 +763,80 @@ and commit.
        empty ``abus_phy``)
      - ``make handoff``
      - ``flow/top_final.tcl``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_top/rnc_top.lef``
      - ``make handoff``
      - ``flow/top_abstract.tcl``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_top/rnc_top_slow.lib``, ``rnc_top_typ.lib``, ``rnc_top_fast.lib``
      - ``make handoff``
      - ``flow/top_abstract.tcl``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_top/rnc_top.v``
      - ``make handoff``
      - ``flow/top_final.tcl``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_top/rnc_top_slow.spef``, ``rnc_top_typ.spef``, ``rnc_top_fast.spef``
      - ``make handoff``
      - ``scripts/extract_spef.tcl``, the router's extraction of the final database with the
        platform's rules scaled by ``scripts/scale_rcx_capacitance.py``, one session a corner
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_top/rnc_top.func.sdc``, ``rnc_top.shift.sdc``
      - ``make handoff``
      - ``flow/top_abstract.tcl`` from ``constraints/rnc_top.*.sdc``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_partition/rnc_partition.gds``
      - ``make handoff``
      - ``flow/partition_final.tcl``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_partition/rnc_partition.lef``
      - ``make handoff``
      - ``flow/partition_abstract.tcl``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_partition/rnc_partition_slow.lib``, ``rnc_partition_typ.lib``,
        ``rnc_partition_fast.lib``
      - ``make handoff``
      - ``flow/partition_abstract.tcl``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_partition/rnc_partition.v``
      - ``make handoff``
      - ``flow/partition_final.tcl``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_partition/rnc_partition_slow.spef``, ``rnc_partition_typ.spef``,
        ``rnc_partition_fast.spef``
      - ``make handoff``
      - ``scripts/extract_spef.tcl``, as for the top
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_partition/rnc_partition.func.sdc``, ``rnc_partition.shift.sdc``
      - ``make handoff``
      - ``flow/partition_abstract.tcl`` from ``constraints/rnc_partition.*.sdc``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_partition/rnc_partition.budgets.sdc`` (port budgets)
      - ``make handoff``
      - ``scripts/partition_budgets.tcl``, the views' constraints as the timer holds them at the
        slow corner
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``abus_phy/abus_phy.lef``
      - ``make handoff``
      - ``views/make_abus_phy_lef.py``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``abus_phy/abus_phy_slow.lib``, ``abus_phy_typ.lib``, ``abus_phy_fast.lib``
      - ``make handoff``
      - ``views/make_abus_phy_lib.py``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``abus_phy/abus_phy.sv``
      - ``make handoff``
      - hand-written (``views/abus_phy.sv``), with the package it imports (``abus_phy_pkg.sv``)
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``flat_timing/`` (``func`` and ``shift``, slow and fast)
      - ``make handoff``
      - ``scripts/flat_timing.tcl``, ``scripts/port_clocks_report.tcl``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``rnc_top_floorplan.def``
      - ``make handoff``
      - ``scripts/write_soc_floorplan.py``
-     - r18, 49baf1a
+     - r20, 6224573
    * - ``MANIFEST.tsv`` (file, size, MD5, commit)
      - ``make handoff``
      - ``make handoff``
-     - r18, 49baf1a
+     - r20, 6224573

@@ -311,3 +311,23 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - n/a
      - n/a
      - n/a
+   * - r20_release
+     - 6224573
+     - rnc_partition
+     - release run of release 1.1, ``make signoff`` from a clean checkout; SIGNOFF PASS, 30 checks
+     - +0.510 (sign-off)
+     - 0
+     - +0.073
+     - n/a
+     - 0 (sign-off DRC clean)
+     - 1.438 mm2, 707,872 um2 cells
+   * - r20_release
+     - 6224573
+     - rnc_top
+     - release run of release 1.1, ``make signoff`` from a clean checkout; SIGNOFF PASS, 31 checks (mutants 26 of 30)
+     - +0.203 (sign-off)
+     - 0
+     - +0.080
+     - n/a
+     - 0 (sign-off DRC clean in 590 rules)
+     - 6.987 mm2
