@@ -58,11 +58,12 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a reset synchronizer in each domain"
 
+# The core reset reaches the APB side as a level, never at a reset pin
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_rst_sync.stage2"]
 modes = ["func"]
-reason = "the synchronized core reset is released into the APB domain through that domain's own reset synchronizer (u_core_up_sync)"
+reason = "the synchronized core reset enters the APB domain only through the two-flop synchronizer u_sync_core_down, whose output alone feeds apb_regs and cdc, so its assertion and its release reach every APB-side flop in the same cycle"
 
 # Register access handshake between the two clocks
 [[crossing]]

@@ -1,6 +1,7 @@
-// Coefficient access to the taps and secondary-path SRAMs. A request is held until the sequencer is idle
-// with no beat waiting. It then holds the broadcast ready low, makes one SRAM access once ready is low,
-// and is answered by one acknowledge five cycles later, after which ready may rise again. Writes and
+// Coefficient access to the taps and secondary-path SRAMs. A request is held until no beat is in process
+// or waiting, with the sequencer idle or between two windows of a sample. It then holds the broadcast
+// ready low, makes one SRAM access once ready is low, and is answered by one acknowledge five cycles
+// later, after which ready may rise again. Writes and
 // accesses to the unused address range are acknowledged with zero read data.
 
 module coef_port (

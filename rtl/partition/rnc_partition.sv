@@ -269,7 +269,8 @@ module rnc_partition #(
     end
   end
 
-  // Broadcast input
+  // Broadcast input. Ready also falls with the BIST strobe and its pin register, one and two cycles
+  // before the sequencer marks BIST pending, so that no beat moves while BIST busy is high.
   logic        accept_en;
   logic        coef_hold_ready;
   logic        flush;
@@ -287,7 +288,7 @@ module rnc_partition #(
     .bc_kind      (bc_kind),
     .bc_data      (bc_data),
     .bc_ready     (bc_ready),
-    .accept_en    (accept_en & ~coef_hold_ready),
+    .accept_en    (accept_en & ~coef_hold_ready & ~bist_start & ~bist_start_in),
     .flush        (flush),
     .beat_valid   (beat_valid),
     .beat_kind    (beat_kind),
@@ -300,6 +301,12 @@ module rnc_partition #(
   logic [7:0][4:0] fxh_read_cycle;
   logic            coef_active;
   logic            coef_serve_en;
+  logic            coef_taps_req;
+  logic            coef_spath_req;
+  logic            coef_mem_we;
+  logic [1:0]      coef_mem_wmask;
+  logic [8:0]      coef_mem_addr;
+  logic [63:0]     coef_mem_wdata;
   logic            collar_start;
   logic            collar_done;
   logic            head_window;
@@ -328,6 +335,7 @@ module rnc_partition #(
   logic [8:0]      seq_fxh_addr [2];
   logic            seq_taps_req;
   logic            seq_taps_we;
+  logic [1:0]      seq_taps_wmask;
   logic [8:0]      seq_taps_addr;
   logic            taps_from_update;
   logic            seq_spath_req;
@@ -363,6 +371,9 @@ module rnc_partition #(
     .flush            (flush),
     .coef_active      (coef_active),
     .coef_serve_en    (coef_serve_en),
+    .coef_tap_write   (coef_taps_req & coef_mem_we),
+    .coef_tap_addr    (coef_mem_addr),
+    .coef_tap_mask    (coef_mem_wmask),
     .bist_start       (bist_start_in),
     .collar_start     (collar_start),
     .collar_done      (collar_done),
@@ -391,6 +402,7 @@ module rnc_partition #(
     .fxh_addr         (seq_fxh_addr),
     .taps_req         (seq_taps_req),
     .taps_we          (seq_taps_we),
+    .taps_wmask       (seq_taps_wmask),
     .taps_addr        (seq_taps_addr),
     .taps_from_update (taps_from_update),
     .spath_req        (seq_spath_req),
@@ -407,12 +419,6 @@ module rnc_partition #(
   );
 
   // Coefficient port
-  logic        coef_taps_req;
-  logic        coef_spath_req;
-  logic        coef_mem_we;
-  logic [1:0]  coef_mem_wmask;
-  logic [8:0]  coef_mem_addr;
-  logic [63:0] coef_mem_wdata;
   logic [63:0] taps_relay;
   logic [63:0] spath_relay;
   logic [63:0] fxh_relay [2];
@@ -927,7 +933,7 @@ module rnc_partition #(
 
   assign taps_req    = seq_taps_req | coef_taps_req;
   assign taps_we     = seq_taps_req ? seq_taps_we : coef_mem_we;
-  assign taps_wmask  = seq_taps_req ? 2'b11 : coef_mem_wmask;
+  assign taps_wmask  = seq_taps_req ? seq_taps_wmask : coef_mem_wmask;
   assign taps_addr   = seq_taps_req ? seq_taps_addr : coef_mem_addr;
   assign spath_req   = seq_spath_req | coef_spath_req;
   assign spath_we    = seq_spath_req ? seq_spath_we : coef_mem_we;
@@ -1014,7 +1020,7 @@ module rnc_partition #(
       bist_busy <= 1'b0;
       bist_fail <= 4'h0;
     end else begin
-      sts_busy  <= seq_busy | (bc_valid & bc_ready);
+      sts_busy  <= seq_busy | (bc_valid & bc_ready) | bist_start_in | bist_start;
       bist_busy <= seq_bist_busy | bist_start_in | bist_start;
       bist_fail <= collar_fail;
     end

@@ -2,9 +2,10 @@
 // values, and 130 update windows: the ERR beat, the 128 UPD beats and one window without a beat that
 // finishes the last tail products. A window starts when its beat is at the head of the skid buffer and
 // lasts a fixed number of cycles, in which the lanes follow their programs and the SRAM accesses sit at
-// fixed cycles. A BIST request ends the sample in process and drops its beats. Reset and every BIST run
-// are followed by zeroing all four SRAMs. Every control of the datapath leaves through a register, so the
-// datapath runs one cycle behind the state here, and the lanes take their own copies of the window.
+// fixed cycles. Coefficient accesses are served while idle and in the gaps between windows. A BIST
+// request ends the sample in process and drops its beats. Reset and every BIST run are followed by
+// zeroing all four SRAMs. Every control of the datapath leaves through a register, so the datapath runs
+// one cycle behind the state here, and the lanes take their own copies of the window.
 
 module seq (
   input  logic            clk,
@@ -26,6 +27,9 @@ module seq (
 
   input  logic            coef_active,
   output logic            coef_serve_en,
+  input  logic            coef_tap_write,
+  input  logic [8:0]      coef_tap_addr,
+  input  logic [1:0]      coef_tap_mask,
 
   input  logic            bist_start,
   output logic            collar_start,
@@ -60,6 +64,7 @@ module seq (
   output logic [8:0]      fxh_addr [2],
   output logic            taps_req,
   output logic            taps_we,
+  output logic [1:0]      taps_wmask,
   output logic [8:0]      taps_addr,
   output logic            taps_from_update,
   output logic            spath_req,
@@ -103,6 +108,9 @@ module seq (
   logic        last_window;
   logic [6:0]  fx_slot;
   logic [2:0]  settle;
+  logic        gap;
+  logic [7:0]  keep_next;
+  logic [7:0]  keep_later;
 
   logic [1:0]  spath_tag [4];
   logic [3:0]  fxh_tag [2][4];
@@ -113,6 +121,7 @@ module seq (
   logic [8:0]  fxh_address [2];
   logic        taps_request;
   logic        taps_write;
+  logic [1:0]  taps_write_mask;
   logic [8:0]  taps_address;
   logic        taps_update_data;
   logic        spath_request;
@@ -231,8 +240,8 @@ module seq (
         end
       endcase
 
-      // A BIST request ends a sample in process
-      if (bist_pending && state != ST_BIST && state != ST_INIT && state != ST_IDLE) begin
+      // A BIST request ends a sample in process once a coefficient access served in a gap is done
+      if (bist_pending && state != ST_BIST && state != ST_INIT && state != ST_IDLE && !coef_active) begin
         state        <= ST_BIST;
         bist_pending <= 1'b0;
         in_window    <= 1'b0;
@@ -246,7 +255,8 @@ module seq (
   assign error_load    = window_start & (state == ST_UPD) & (next_index == 8'd0);
   assign accept_en     = (state != ST_INIT) & (state != ST_BIST) & ~bist_pending;
   assign flush         = (state == ST_BIST);
-  assign coef_serve_en = (state == ST_IDLE) & ~beat_waiting & ~bist_pending;
+  assign gap           = (state == ST_FX || state == ST_UPD) && !in_window && settle == 3'd0;
+  assign coef_serve_en = ((state == ST_IDLE) | gap) & ~beat_waiting & ~bist_pending;
 
   // A sample that BIST ends issues no more SRAM accesses, so none reaches a macro beside the collar's
   assign abort = bist_pending & (state != ST_BIST) & (state != ST_INIT) & (state != ST_IDLE);
@@ -291,10 +301,34 @@ module seq (
     end
   end
 
+  // Coefficient writes in a gap of the update stream to taps already read. In the gap before window
+  // index, the taps of index-2 wait for their write-back and those of index-1 for their update. The
+  // write-back then leaves the written half alone, so the write lands after the update.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keep_next  <= 8'h00;
+      keep_later <= 8'h00;
+    end else if (state != ST_UPD) begin
+      keep_next  <= 8'h00;
+      keep_later <= 8'h00;
+    end else if (window_end) begin
+      keep_next  <= keep_later;
+      keep_later <= 8'h00;
+    end else if (coef_tap_write) begin
+      if (index >= 8'd2 && coef_tap_addr[6:0] == 7'(index - 8'd2)) begin
+        keep_next[2 * coef_tap_addr[8:7] +: 2] <= keep_next[2 * coef_tap_addr[8:7] +: 2] | coef_tap_mask;
+      end
+      if (index >= 8'd1 && coef_tap_addr[6:0] == 7'(index - 8'd1)) begin
+        keep_later[2 * coef_tap_addr[8:7] +: 2] <= keep_later[2 * coef_tap_addr[8:7] +: 2] | coef_tap_mask;
+      end
+    end
+  end
+
   // Taps: zeroing, write-back of the taps updated two windows before, read of the next window's taps
   always_comb begin
     taps_request     = 1'b0;
     taps_write       = 1'b0;
+    taps_write_mask  = 2'b11;
     taps_address     = count;
     taps_update_data = 1'b0;
     if (state == ST_INIT) begin
@@ -305,6 +339,7 @@ module seq (
     end else if (upd_window && wc <= 5'd3 && index >= 8'd2) begin
       taps_request     = 1'b1;
       taps_write       = 1'b1;
+      taps_write_mask  = ~keep_next[2 * wc[1:0] +: 2];
       taps_address     = {wc[1:0], 7'(index - 8'd2)};
       taps_update_data = 1'b1;
     end else if (upd_window && wc >= upd_len - 5'd4 && index <= 8'd127) begin
@@ -379,6 +414,7 @@ module seq (
       fxh_we           <= 1'b0;
       taps_req         <= 1'b0;
       taps_we          <= 1'b0;
+      taps_wmask       <= 2'b11;
       taps_from_update <= 1'b0;
       spath_req        <= 1'b0;
       spath_we         <= 1'b0;
@@ -397,6 +433,7 @@ module seq (
       fxh_we           <= fxh_write;
       taps_req         <= taps_request;
       taps_we          <= taps_write;
+      taps_wmask       <= taps_write_mask;
       taps_from_update <= taps_update_data;
       spath_req        <= spath_request;
       spath_we         <= spath_write;
@@ -432,6 +469,6 @@ module seq (
 
   assign busy      = (state == ST_INIT) | (state == ST_BIST) | (state == ST_FXOUT) | in_window | beat_waiting | (settle != 3'd0) | bist_pending;
   assign bist_busy = bist_pending | (state == ST_BIST) | ((state == ST_INIT) & init_after_bist);
-  assign collar_start = bist_pending & (state != ST_BIST) & (state != ST_INIT) & ((state != ST_IDLE) | ~coef_active);
+  assign collar_start = bist_pending & (state != ST_BIST) & (state != ST_INIT) & ~coef_active;
 
 endmodule

@@ -1,5 +1,5 @@
-// APB3 slave. Every access is passed to the core domain through cdc, except while the core is
-// in reset, when it ends at once with an error.
+// APB3 slave. Every access is passed to the core domain through cdc, except while the synchronized
+// core reset shows the core in reset, when it ends with an error after one wait state.
 
 module apb_regs (
   input  logic        clk,

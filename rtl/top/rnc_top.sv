@@ -29,6 +29,7 @@ module rnc_top (
   // Resets
   logic         core_rst_sync_n;
   logic         apb_rst_sync_n;
+  logic         core_down;
   logic         core_up;
 
   // PHY pins
@@ -250,7 +251,7 @@ module rnc_top (
   // Chains are stitched in the layout flow
   assign scan_out = 9'h000;
 
-  // Reset synchronizers; core_up is the core reset as seen in the APB domain
+  // Reset synchronizers
   rst_sync u_core_rst_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
@@ -265,12 +266,18 @@ module rnc_top (
     .rst_out_n (apb_rst_sync_n)
   );
 
-  rst_sync u_core_up_sync (
-    .clk       (apb_clk),
-    .rst_in_n  (core_rst_sync_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_up)
+  // The APB side takes the core reset through a two-flop synchronizer, so that all its flops see the
+  // assertion and the release in the same cycle. An APB reset clears it to core up, and the APB side
+  // then starts no access until it sees the core handshake idle through a synchronizer of the same
+  // depth, by which time a core reset shows here.
+  sync_2ff u_sync_core_down (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_sync_n),
+    .d     (~core_rst_sync_n),
+    .q     (core_down)
   );
+
+  assign core_up = ~core_down;
 
   // PHY and its boundary registers
   abus_phy u_phy (
