@@ -426,7 +426,8 @@ Resets and start-up
 ===================
 
 Both resets are active low, asserted asynchronously and released inside the block through a reset
-synchronizer on their own clock. The SoC may release them at any time. What each does alone is
+synchronizer on their own clock. The SoC may release them at any time, but must hold ``core_rst_n``
+low for at least four ``apb_clk`` cycles (80 ns). What each does alone is
 specified in the interface specification (section Resets), in short:
 
 .. list-table::
@@ -438,8 +439,9 @@ specified in the interface specification (section Resets), in short:
    * - ``core_rst_n`` alone
      - The core domain, the partitions and the PHY return to reset. Registers take their reset
        values, counters, gain, freeze bits and interrupts are cleared and ``irq`` is 0. After the
-       release every SRAM is zeroed (``STATUS.INIT``). While the APB side sees the reset, APB
-       accesses to the registers end at once with ``apb_pslverr`` and read data 0.
+       release every SRAM is zeroed (``STATUS.INIT``). The APB side sees the reset two to three
+       ``apb_clk`` cycles after ``core_rst_n`` falls, and while it sees it, APB accesses to the
+       registers end with ``apb_pslverr`` and read data 0.
    * - ``apb_rst_n`` alone
      - The APB side returns to idle. The core domain keeps running with its registers, counters and
        ``irq``. After the release the first access waits until the core side's handshake is idle
@@ -449,7 +451,8 @@ specified in the interface specification (section Resets), in short:
 
 The init after a core reset writes zeros into all 17 SRAMs in parallel. The partitions' sequencers
 count through 512 words (``rtl/partition/seq.sv``) and the history SRAM takes 256, so the init lasts
-a little over 512 core cycles, about 4.1 us at 125 MHz. After a BIST run the partitions' March C- takes 5,120
+until edge 517 after the release, counting edges as the interface specification does under
+Partition release, about 4.1 us at 125 MHz. After a BIST run the partitions' March C- takes 5,120
 cycles (ten operations on each of 512 words) and the init that follows 512 more, about 45 us at
 125 MHz before the hand-over cycles around them. The interface specification bounds BIST and its
 init at 16,384 cycles (131 us). These times are counted from the RTL. The testbench polls

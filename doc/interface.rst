@@ -32,7 +32,7 @@ Top-level ports
      - 1
      - none
      -
-     - Core reset, active low, asynchronous
+     - Core reset, active low, asynchronous, low for at least four ``apb_clk`` cycles
    * - ``apb_clk``
      - in
      - 1
@@ -80,13 +80,14 @@ Top-level ports
      - 32
      - ``apb_clk``
      - 0
-     - Read data in the cycle that completes a read, 0 in all other cycles
+     - Read data in the cycle that completes a read, the PHY's returned value in the cycle that
+       completes a PHY-window write, 0 in all other cycles
    * - ``apb_pready``
      - out
      - 1
      - ``apb_clk``
      - 0
-     - High for one cycle to complete an access
+     - High for one cycle to complete an access, low in every other cycle
    * - ``apb_pslverr``
      - out
      - 1
@@ -282,10 +283,10 @@ access to an unlisted address in 0x0000 to 0x0FFF or 0x1100 to 0x7FFF ends with 
 ``MU`` and ``LEAK`` drive ``cfg_mu`` and ``cfg_leak``.
 
 ``STATUS.BUSY`` is 1 from a sample's HEAD issue until all partitions have finished their last UPD
-beat, the wait for ERR included. ``STATUS.INIT`` is 1 while the SRAMs are zeroed after a core reset
-or a BIST run. The register therefore reads 0x2 until the zeroing after reset ends.
-``STATUS.BIST_BUSY`` is 1 from the START write until BIST and the init that follows it have
-finished.
+beat, the wait for ERR included. ``STATUS.INIT`` is 1 while the SRAMs are zeroed after a core reset,
+and while the history SRAM is zeroed at the end of a BIST run. The register therefore reads 0x2
+until the zeroing after reset ends. ``STATUS.BIST_BUSY`` is 1 from the START write until BIST and
+the init that follows it have finished.
 
 A write of 1 to ``FREEZE[j]`` clears that bit and speaker *j*'s divergence count.
 
@@ -396,7 +397,8 @@ transmit word in each cycle in which bit 30 of ``tx_data`` is 1. The top drives 
 in cycles without a word and holds ``reg_req`` and ``reg_we`` low while the PHY is in reset. It has at most one
 register request outstanding.
 
-In the simulation model, PHY register 0 reads 0x0AB5 and a reset clears registers 1 to 63.
+In the simulation model, PHY register 0 reads 0x0AB5 and ignores writes, registers 1 to 63 hold
+what is written, and a reset clears them.
 
 .. list-table::
    :header-rows: 1
@@ -605,23 +607,27 @@ with any gaps, and it sends no HEAD before the partitions have finished the prev
    * - UPD beat *k*, k = 0 to 127
      - x\ :sub:`i`\ (n-k)
 
-A fixed number of cycles after taking a HEAD beat, the partition raises ``spk_valid`` for one cycle
-with both speaker sums. ``sts_busy`` is high from the cycle after the partition takes a beat until
-its work for that beat is done, and during init and BIST. The top allows for the register stages
-between them before it treats a sample as finished.
+In the 14th cycle after the cycle in which a HEAD beat moves, the partition raises ``spk_valid`` for
+one cycle with both speaker sums. ``sts_busy`` is high from the cycle after the partition takes a
+beat until its work for that beat is done, and during init and BIST. The top allows for the register
+stages between them before it treats a sample as finished.
 
 Coefficient port
 ----------------
 
 The top raises ``coef_req`` for one cycle together with ``coef_we``, ``coef_addr`` and
 ``coef_wdata``, and it keeps at most one request outstanding per partition. The partition serves a
-request only while its sequencer is idle, with no beat in process and none waiting, and never during
-reset, init or BIST. It answers every request with exactly one ``coef_ack``. A beat that is waiting
-goes ahead of a waiting request. A request therefore waits at most until the current beat stream
-ends, and an access in service holds ``bc_ready`` low until its ``coef_ack``. The SRAM access is
-issued only once ``bc_ready`` is low and is acknowledged six cycles later, so ``bc_ready`` is low in
-the cycle of every ``coef_ack`` and in the six cycles before it. A request strobe that
-arrives during the partition's reset is lost, but the top is then in reset as well.
+request in any cycle in which no beat is in process and none is waiting, between samples and in a
+gap between two beats of a sample alike, and never during reset, init or BIST. A beat is in process
+until its work is done, as ``sts_busy`` shows (see `Broadcast`_). It answers every request with
+exactly one ``coef_ack``. A beat that is waiting goes ahead of a waiting request. A request
+therefore waits at most until the beat stream pauses or ends, and an access in service holds
+``bc_ready`` low until its ``coef_ack``. The SRAM access is issued only once ``bc_ready`` is low and
+is acknowledged six cycles later, so ``bc_ready`` is low in the cycle of every ``coef_ack`` and in
+the six cycles before it. At a partition with no beat in process or waiting, ``bc_ready`` falls in
+the third cycle after the ``coef_req`` strobe, so a beat that moves before then goes first. A
+request strobe that arrives during the partition's reset is lost, but the top is then in reset as
+well.
 
 .. list-table::
    :header-rows: 1
@@ -649,11 +655,13 @@ BIST port
 ---------
 
 The top raises ``bist_start`` for one cycle only while all partitions are idle. ``bist_busy`` rises
-in the next cycle and falls when the March test and the init that follows it are done. In the cycle
-in which it falls, ``sts_busy`` falls as well and ``bc_ready`` rises, unless a coefficient request
-is waiting, which is then served first. ``bist_fail`` is valid from the fall of ``bist_busy`` and
-held until the next start. After a core reset, ``bist_busy`` stays 0 until the next ``bist_start``,
-also during the init, and ``bist_fail`` stays 0 until the first BIST run ends.
+in the next cycle and falls when the March test and the init that follows it are done. While it is
+high, ``bc_ready`` is low and ``sts_busy`` is high, so a beat shown after the strobe waits and is
+taken after the init. In the cycle in which it falls, ``sts_busy`` falls as well and ``bc_ready``
+rises, unless a coefficient request strobed three or more cycles before that cycle is waiting, which
+is then served first. ``bist_fail`` is valid from the fall of ``bist_busy`` and held until the next
+start. After a core reset, ``bist_busy`` stays 0 until the next ``bist_start``, also during the
+init, and ``bist_fail`` stays 0 until the first BIST run ends.
 
 Resets
 ======
@@ -683,7 +691,9 @@ its four SRAMs in 512 cycles. Counting edge 1 as the first rising edge of ``core
        strobe is taken and waits for the end of the init.
    * - 515
      - ``sts_busy`` falls and ``bc_ready`` rises, so the first beat can move in the cycle after
-       edge 515. A coefficient request that is waiting is served first, with ``bc_ready`` low.
+       edge 515. A coefficient request strobed in the cycle that ends at edge 513 or earlier is
+       served first, with ``bc_ready`` low. One strobed at edge 514 or 515 may follow a beat that
+       waits.
 
 The init after a BIST run ends in the same way, in the cycle in which ``bist_busy`` falls.
 
@@ -692,15 +702,18 @@ Core reset alone
 
 The core domain, the partitions and the PHY return to their reset state. The registers take their
 reset values, the counters, the gain, the freeze bits, the divergence counts and the interrupts are
-cleared, and ``irq`` is 0. After the release every SRAM is zeroed (``STATUS.INIT``), coefficient
-accesses wait for the zeroing, and frames are ignored until ENABLE is set and a frame start arrives.
-Software then reloads the coefficients.
+cleared, and ``irq`` is 0. After the release every SRAM is zeroed (``STATUS.INIT``) until edge 517,
+counting edges as under `Partition release`_, coefficient accesses wait for the zeroing, and frames
+are ignored until ENABLE is set and a frame start arrives. Software then reloads the coefficients.
 
-The APB side sees the core reset through a reset synchronizer on ``apb_clk``. While it sees the
-reset, each access ends at once with ``apb_pslverr`` and read data 0, and an access outstanding when
-the reset arrives ends the same way. An access whose setup phase begins within three ``apb_clk``
-cycles after ``core_rst_n`` rises may end either way, with ``apb_pslverr`` or served normally. Later
-accesses are served.
+The APB side sees the core reset through a two-flop synchronizer on ``apb_clk``, so it acts on the
+reset from the third or fourth rising edge of ``apb_clk`` after ``core_rst_n`` falls. While it sees
+the reset, each access ends after one wait state with ``apb_pslverr`` and read data 0, and an access
+outstanding when it first sees the reset ends with ``apb_pslverr`` and has no effect. An access
+whose setup phase is sampled at one of the first three rising edges of ``apb_clk`` after
+``core_rst_n`` rises may end either way, with ``apb_pslverr`` or served normally. Later accesses
+are served. ``core_rst_n`` must stay low for at least four ``apb_clk`` cycles (80 ns), so that the
+APB side has withdrawn an outstanding request before the core side leaves reset.
 
 APB reset alone
 ---------------
@@ -708,7 +721,9 @@ APB reset alone
 The APB side returns to idle and its outputs take their reset values. The core domain keeps running
 and keeps its registers, its counters and ``irq``. An access cut by the APB reset still completes on
 the core side if its request had been up for at least one ``apb_clk`` cycle, so its write takes
-effect, and its response is discarded. Whether an access whose request rose in the cycle of the
+effect, and its response is discarded. The request rises at the first or second rising edge of
+``apb_clk`` in the access phase, and after an APB reset once the core side reports its handshake
+idle. Whether an access whose request rose in the cycle of the
 reset takes effect is free.
 
 After the release the APB side holds its request low and stalls new core-side accesses, with
@@ -732,12 +747,13 @@ Requests that meet
    * - Case
      - Outcome
    * - Coefficient request and a beat at one partition
-     - The request is served only while the sequencer is idle. A waiting beat goes first, and the
-       request waits.
+     - The request is served when no beat is in process or waiting, between samples or between two
+       beats of a sample. A waiting beat goes first, and the request waits.
    * - Tap write and the precomputed tail
      - A tap written between samples *n*-1 and *n* first shows in output *n*\ +1. A write that lands
        while sample *n* is being processed lands before or after that tap's update, which is free,
-       so it shows in output *n*\ +1 or *n*\ +2. A secondary-path write lands in the filtered-x
+       so it shows in output *n*\ +1 or *n*\ +2. The write-back of the tap's update never
+       overwrites it. A secondary-path write lands in the filtered-x
        values of sample *n* or *n*\ +1 in the same way.
    * - Coefficient read during processing
      - It returns the value before or after that sample's update, which is free. A read of tap 0
@@ -765,8 +781,8 @@ Requests that meet
    * - Counter read and an increment in the same cycle
      - The read returns the value before or after the increment, which is free.
    * - ``CTRL.ADAPT_EN``, ``MU``, ``LEAK`` or ``FREEZE`` change during a sample
-     - The partitions use the values they see when they take the ERR beat. A change that lands near
-       that beat may apply to either sample, which is free.
+     - The partitions use the values that they sample after taking the ERR beat (specification,
+       Partition). A change that lands near that beat may apply to either sample, which is free.
    * - ``GAIN``, ``GAIN_STEP``, ``DIV_THRESH`` or ``DIV_COUNT`` write
      - Applies from the next accepted sample's output. A write that lands during that output may
        apply to it or to the next one, which is free.

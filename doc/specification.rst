@@ -115,7 +115,7 @@ Partition units
    * - ``spath``
      - 256x64 SRAM with the secondary-path models
    * - ``coef_port``
-     - Coefficient access, served only while ``seq`` is idle
+     - Coefficient access, served while no beat is in process or waiting
    * - ``bist_collar``
      - Drives the SRAMs' BIST ports and compares read data
 
@@ -334,8 +334,9 @@ Each tap is then updated with :math:`\mu`, the unsigned 15-bit ``cfg_mu``, and *
 
 The update applies only while ``cfg_adapt_en`` is 1 and ``cfg_freeze[s]`` is 0. Otherwise
 :math:`w'_{sr}(k) = w_{sr}(k)`, with no leakage either. The partition samples ``cfg_adapt_en``,
-``cfg_freeze``, ``cfg_mu`` and ``cfg_leak`` when it takes the ERR beat of sample *n*, and uses those
-values for the whole UPD stream.
+``cfg_freeze``, ``cfg_mu`` and ``cfg_leak`` as they stand in one cycle, from the one after the ERR
+beat of sample *n* moves to the second cycle before UPD beat 1 moves, and uses those values for the
+whole UPD stream.
 
 The same beats leave the tail and the tap-0 flops for the next sample.
 
@@ -424,10 +425,11 @@ Initialization and BIST
 =======================
 
 After each core reset and each BIST run every SRAM is zeroed before frames or coefficient accesses
-are accepted. All 17 SRAMs are written in parallel, which takes about 512 cycles. The same init
-clears the history pointers, the tails, the tap-0 flops and the frame assembly. Software then
-reloads the coefficients. The init after BIST leaves the registers, the counters, the gain, the
-freeze bits and the divergence counts as they were.
+are accepted. After a core reset all 17 SRAMs are written in parallel. After a BIST run each
+partition zeroes its SRAMs at the end of its March test and the history SRAM follows (256 cycles).
+The same init clears the history pointers, the tails, the tap-0 flops and the frame assembly.
+Software then reloads the coefficients. The init after BIST leaves the registers, the counters, the
+gain, the freeze bits and the divergence counts as they were.
 
 A write of 1 to ``BIST_CTRL.START`` runs a March C- test on all 17 SRAMs at once. If a sample is in
 process, its ERR beat goes at once (missing mics as 0, with no frame error counted), the sample
@@ -440,12 +442,14 @@ DONE, FAIL and the fail map, and the BIST done interrupt is set. A start while B
 Latency
 =======
 
-The anti-noise latency is counted in core cycles at the PHY, from the receive word that completes a
-frame's references to the transmit word of speaker 0 of the same sample. It must be at most 290
-cycles without coefficient-port contention. The planned path takes about 23 cycles, independent of
+The anti-noise latency is counted in core cycles at the PHY, from the clock edge at which the PHY
+launches the receive word that completes a frame's references to the edge at which it takes the
+transmit word of speaker 0 of the same sample. It must be at most 290 cycles without
+coefficient-port contention. The planned path takes about 23 cycles, independent of
 ``LANES``, because only the HEAD beat lies on it. The RTL takes 28 cycles, as the bench's workload
 measures, because the partition registers every control leaving its sequencer and needs 14 cycles
-from its HEAD input to its sums.
+from its HEAD input to its sums. Counted between the two words on the pins, the same path is 27
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -655,8 +659,10 @@ has a separate synchronizer. The reset synchronizers bypass to the raw reset whi
 1, and no other flop sits on a reset path. A reset of one domain alone leaves the other domain
 running. What each reset does at the ports is specified in the interface specification.
 
-The only crossings between the domains are the ``cdc`` handshake and the synchronized copy of the
-core reset in the APB domain. The handshake's request and acknowledge levels pass two-flop
+The only crossings between the domains are the ``cdc`` handshake and the core reset's level in the
+APB domain. That level passes a two-flop synchronizer on ``apb_clk`` whose output alone feeds the
+APB side, so every APB flop sees a core reset's assertion and release in the same cycle. The
+handshake's request and acknowledge levels pass two-flop
 synchronizers, and their payloads are held stable while the level is high and sampled only after the
 level has been synchronized. The crossing paths must be shorter than one core period.
 
