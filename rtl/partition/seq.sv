@@ -111,6 +111,7 @@ module seq (
   logic        gap;
   logic [7:0]  keep_next;
   logic [7:0]  keep_later;
+  logic [7:0]  keep_write;
 
   logic [1:0]  spath_tag [4];
   logic [3:0]  fxh_tag [2][4];
@@ -304,6 +305,8 @@ module seq (
   // Coefficient writes in a gap of the update stream to taps already read. In the gap before window
   // index, the taps of index-2 wait for their write-back and those of index-1 for their update. The
   // write-back then leaves the written half alone, so the write lands after the update.
+  assign keep_write = 8'(coef_tap_mask) << {coef_tap_addr[8:7], 1'b0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       keep_next  <= 8'h00;
@@ -316,10 +319,10 @@ module seq (
       keep_later <= 8'h00;
     end else if (coef_tap_write) begin
       if (index >= 8'd2 && coef_tap_addr[6:0] == 7'(index - 8'd2)) begin
-        keep_next[2 * coef_tap_addr[8:7] +: 2] <= keep_next[2 * coef_tap_addr[8:7] +: 2] | coef_tap_mask;
+        keep_next <= keep_next | keep_write;
       end
       if (index >= 8'd1 && coef_tap_addr[6:0] == 7'(index - 8'd1)) begin
-        keep_later[2 * coef_tap_addr[8:7] +: 2] <= keep_later[2 * coef_tap_addr[8:7] +: 2] | coef_tap_mask;
+        keep_later <= keep_later | keep_write;
       end
     end
   end
@@ -339,7 +342,7 @@ module seq (
     end else if (upd_window && wc <= 5'd3 && index >= 8'd2) begin
       taps_request     = 1'b1;
       taps_write       = 1'b1;
-      taps_write_mask  = ~keep_next[2 * wc[1:0] +: 2];
+      taps_write_mask  = ~2'(keep_next >> {wc[1:0], 1'b0});
       taps_address     = {wc[1:0], 7'(index - 8'd2)};
       taps_update_data = 1'b1;
     end else if (upd_window && wc >= upd_len - 5'd4 && index <= 8'd127) begin
