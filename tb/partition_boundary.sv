@@ -198,6 +198,11 @@ module partition_boundary (
       end
     endcase
     previous_start = bist_start === 1'b1;
+
+    // No beat moves during BIST
+    if (bist_busy === 1'b1 && (bc_ready !== 1'b0 || sts_busy !== 1'b1)) begin
+      fault($sformatf("bc_ready %b sts_busy %b while bist_busy is 1, expected 0 and 1", bc_ready, sts_busy));
+    end
   endtask
 
   final begin

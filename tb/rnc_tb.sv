@@ -21,6 +21,14 @@ module rnc_tb;
   localparam int     RESET_SWEEP_FIRST = 10;
   localparam int     RESET_SWEEP_LAST  = 17;
 
+  // A COEF access at partitions with no beat in process or waiting crosses the handshake both
+  // ways and makes one partition access, about 35 core cycles. The bound leaves ample margin.
+  localparam int     COEF_IDLE_BOUND   = 300;
+
+  // The APB side acts on a core reset at the third or fourth apb_clk edge after its fall
+  localparam int     APB_RESET_EDGE_FIRST = 3;
+  localparam int     APB_RESET_EDGE_LAST  = 4;
+
   // Clocks, resets, pins
   logic        core_clk = 1'b0;
   logic        apb_clk = 1'b0;
@@ -42,16 +50,33 @@ module rnc_tb;
   wire         line_p;
   wire         line_n;
 
+  // The APB master's outputs reach the pins through a nonblocking copy in the module. With the class
+  // driving the pins itself, the simulator left a decode of apb_psel inside the design stale for a
+  // cycle, so apb_pready rose with apb_psel low, which an event-driven simulator did not show.
+  logic        apb_psel_pin;
+  logic        apb_penable_pin;
+  logic        apb_pwrite_pin;
+  logic [15:0] apb_paddr_pin;
+  logic [31:0] apb_pwdata_pin;
+
+  always @(apb_psel or apb_penable or apb_pwrite or apb_paddr or apb_pwdata) begin
+    apb_psel_pin <= apb_psel;
+    apb_penable_pin <= apb_penable;
+    apb_pwrite_pin <= apb_pwrite;
+    apb_paddr_pin <= apb_paddr;
+    apb_pwdata_pin <= apb_pwdata;
+  end
+
   rnc_top dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .apb_clk     (apb_clk),
     .apb_rst_n   (apb_rst_n),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
+    .apb_psel    (apb_psel_pin),
+    .apb_penable (apb_penable_pin),
+    .apb_pwrite  (apb_pwrite_pin),
+    .apb_paddr   (apb_paddr_pin),
+    .apb_pwdata  (apb_pwdata_pin),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
@@ -547,6 +572,43 @@ module rnc_tb;
       coef_read(part, addr, data);
     endtask
 
+    function string access_kind(bit write);
+      if (write) begin
+        return "write";
+      end
+      return "read";
+    endfunction
+
+    // A coefficient access that must complete within `bound` core cycles
+    task coef_access_within(bit write, int part, logic [10:0] addr, logic [31:0] value, int bound);
+      logic [31:0] data;
+      longint start;
+      bit done;
+      start = cycle;
+      done = 0;
+      fork
+        begin
+          if (write) begin
+            coef_write(part, addr, value);
+          end else begin
+            coef_read(part, addr, data);
+          end
+          done = 1;
+        end
+        begin
+          while (!done && cycle < start + bound) begin
+            @(posedge core_clk);
+          end
+          if (!done) begin
+            fail($sformatf("COEF %s of partition %0d address %h not complete within %0d core cycles", access_kind(write),
+                           part, addr, bound));
+            finish_run();
+          end
+        end
+      join
+      $display("NOTE: COEF %s in the wait for ERR took %0d core cycles", access_kind(write), cycle - start);
+    endtask
+
     // Receive words
 
     function logic [5:0] channel_slot(int channel);
@@ -903,6 +965,24 @@ module rnc_tb;
           check_coef(part, addr);
         end
       end
+
+      // A frame whose mics never come and a quiet bus. The partitions wait for ERR with no beat in
+      // process, so COEF accesses must not wait for the sample's end.
+      wait_idle();
+      write_reg(ADDR_CTRL, 32'h3);
+      push_channels(8'b0000_1111, 7);
+      wait_rx_empty();
+      core_cycles(3000);
+      part = random_below(4);
+      addr = tap_address(random_below(2), random_below(4), random_below(128));
+      coef_access_within(1'b0, part, addr, '0, COEF_IDLE_BOUND);
+      coef_access_within(1'b1, part, addr, random_signed(27), COEF_IDLE_BOUND);
+      coef_access_within(1'b0, random_below(4), spath_address(random_below(2), random_below(128), random_below(2)), '0,
+                         COEF_IDLE_BOUND);
+      write_reg(ADDR_CTRL, 32'h2);
+      wait_idle();
+      check_coef(part, addr);
+      write_reg(ADDR_CTRL, 32'h3);
       quick_frame();
       finish_checks();
     endtask
@@ -983,12 +1063,71 @@ module rnc_tb;
       end
     endtask
 
+    // Core reset `lead_ns` before the access-phase edge of an access, so that the access is outstanding
+    // when the reset arrives. The access must end with an error, read data 0 and one cycle of
+    // apb_pready, and a refused write must not land after the release.
+    task reset_before_access_edge(bit write, logic [15:0] addr, logic [31:0] value, real lead_ns);
+      logic [31:0] data;
+      bit error;
+      bit cut;
+      int end_edge;
+      int ready_cycles;
+      wait_idle();
+      end_edge = 0;
+      ready_cycles = 0;
+      fork
+        apb_access(write, addr, value, data, error, cut);
+        begin
+          apb_cycles(2);
+          #(APB_PERIOD_NS - lead_ns);
+          assert_core_reset();
+          for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+            @(posedge apb_clk);
+            @(negedge apb_clk);
+            if (apb_pready === 1'b1) begin
+              ready_cycles++;
+              if (end_edge == 0) begin
+                end_edge = edge_count;
+              end
+            end
+          end
+        end
+      join
+      if (!error || data != '0) begin
+        fail($sformatf("APB %s of %h cut by a core reset %0.1f ns before its access edge: data %h error %b, expected an error and 0",
+                       access_kind(write), addr, lead_ns, data, error));
+      end
+      if (ready_cycles != 1) begin
+        fail($sformatf("apb_pready high in %0d cycles for one access cut by a core reset", ready_cycles));
+      end
+
+      // This check fails where the APB side uses the core reset before synchronizing it
+      if (end_edge == 1) begin
+        fail($sformatf("APB %s of %h ended at the first apb_clk edge after core_rst_n fell %0.1f ns before it, before the APB side can have synchronized the reset",
+                       access_kind(write), addr, lead_ns));
+      end else if (end_edge < APB_RESET_EDGE_FIRST || end_edge > APB_RESET_EDGE_LAST) begin
+        fail($sformatf("APB %s of %h ended at apb_clk edge %0d after core_rst_n fell, expected edge %0d or %0d",
+                       access_kind(write), addr, end_edge, APB_RESET_EDGE_FIRST, APB_RESET_EDGE_LAST));
+      end
+      release_core_reset();
+      apb_cycles(6);
+      wait_init();
+      if (write) begin
+        check_reg(addr);
+      end
+    endtask
+
     task run_core_reset();
       logic [31:0] data;
       bit error;
       bit cut;
       longint reset_time;
       longint done_time;
+      real reset_leads_ns [8] = '{0.1, 0.4, 0.9, 3.1, 7.7, 12.3, 16.9, 19.6};
+      logic [15:0] race_writes [8] = '{ADDR_GAIN, ADDR_MU, ADDR_CTRL, ADDR_DIV_THRESH, ADDR_RX_SLOT0, ADDR_TX_SLOT1,
+                                       ADDR_IRQ_ENABLE, ADDR_LEAK};
+      logic [15:0] race_reads [8] = '{ADDR_ID, ADDR_GAIN, ADDR_STATUS, ADDR_COEF + 16'h2004, ADDR_PHY, ADDR_RX_SLOT1,
+                                      ADDR_ID, ADDR_DIV_COUNT};
       start_up();
       configure(15'h0100, 5'd15, 1'b1);
       write_reg(ADDR_GAIN, 32'h6000);
@@ -1119,6 +1258,21 @@ module rnc_tb;
           check_coef(part, tap_address(1, 2, offset));
         end
       end
+
+      // Core reset just before the access-phase edge of a write and of a read, at several phases
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (reset_leads_ns[i]) begin
+          if (pass == 0) begin
+            reset_before_access_edge(1'b1, race_writes[i], random32() | 32'h0000_1001, reset_leads_ns[i]);
+          end else begin
+            reset_before_access_edge(1'b0, race_reads[i], '0, reset_leads_ns[i]);
+          end
+        end
+      end
+      check_defaults();
+      configure(15'h0080, 5'd0, 1'b1);
+      load_sparse(1, 26);
+      quick_frames(1);
 
       // Both resets together, the handshake starting from idle on both sides
       wait_idle();
@@ -1912,6 +2066,25 @@ module rnc_tb;
       procedures.collect_faults();
       procedures.check_irq();
     end
+  end
+
+  // APB completion: apb_pready only in an access phase and never in two cycles running, and
+  // apb_pslverr and apb_prdata only with it
+  bit apb_ready_before = 1'b0;
+
+  always @(posedge apb_clk) begin
+    if (procedures != null && checking && apb_rst_n === 1'b1) begin
+      if (apb_pready === 1'b1 && apb_ready_before) begin
+        procedures.fail("apb_pready high in two cycles running");
+      end
+      if (apb_pready === 1'b1 && (apb_psel !== 1'b1 || apb_penable !== 1'b1)) begin
+        procedures.fail($sformatf("apb_pready high outside an access phase (psel %b penable %b)", apb_psel, apb_penable));
+      end
+      if (apb_pready !== 1'b1 && (apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)) begin
+        procedures.fail($sformatf("apb_pslverr %b apb_prdata %h without apb_pready", apb_pslverr, apb_prdata));
+      end
+    end
+    apb_ready_before = apb_pready === 1'b1;
   end
 
   // Watchdog
