@@ -2,11 +2,11 @@
 Design review
 =============
 
-Before design work the plan was reviewed by engineers who had no part in it and saw only the
-requirements and the plan. They worked concrete cases through it and recomputed its budgets, and the
-plan was fixed as below. The first eleven rows come from that review. Rows 12 to 14 came from a
-second reading of the fixed plan, and row 15 from reading the RTL against the sign-off's mutant
-runs. Tests marked planned have not run yet, and the bench results
+Before design work the plan was read against the requirements alone, for faults in ordinary
+operation, at limits and at mode changes, and against its budgets. Concrete cases were worked
+through it, and the plan was fixed as below. The first eleven rows come from that reading. Rows 12
+to 14 came from a second reading of the fixed plan, row 15 from reading the RTL against the
+sign-off's mutant runs, and rows 16 to 18 from tests at the pins after RTL freeze. Tests marked planned have not run yet, and the bench results
 are those of the sign-off's bench check.
 
 .. list-table::
@@ -91,10 +91,10 @@ are those of the sign-off's bench check.
      - Each SRAM's pin edge faces a cell band, north-south traffic uses the port column, and read
        data is registered next to the SRAM pins.
      - Partition placement (run r06): the SRAM read paths have +0.67 ns at the slow corner. The
-       routed partition meets setup by +0.510 ns in sign-off and routes with no open and no router
-       violation (r10, and its whole run in r15). Global routing of that layout still ends 2,935
-       tracks over the flow's reduced layer capacity on 2,112 edges, none short of real tracks
-       (r16), so the overflow itself stays open
+       routed partition meets setup by +0.414 ns in sign-off and routes with no open and no router
+       violation (r21). Global routing of that layout still ends 3,914 tracks over the flow's
+       reduced layer capacity on 2,800 edges, each with free tracks, so the overflow itself stays
+       open
    * - 9
      - In a 460 um spine the 416.64 um history SRAM left 43 um, about 180 tracks, for more than
        180 north-south signals of the top.
@@ -158,3 +158,25 @@ are those of the sign-off's bench check.
      - None. The frozen RTL keeps the term, which no input reaches.
      - The partition's mutant 4 inverts the term and survives every run. That no input reaches it
        rests on reading the RTL, and no formal proof was completed
+   * - 16
+     - A coefficient request was served only while the sequencer was idle, so one made in the wait
+       for ERR waited until the sample ended. At the top an APB access to COEF then held the bus
+       while a frame's microphones were missing, and only a core reset freed it.
+     - high
+     - Requests are served whenever no beat is in process or waiting, in the gaps of a sample too.
+       A tap written after it was read keeps its value through the write-back (commit 3e6c844).
+     - Bench runs ``coef_busy`` and ``partition_tb`` pass in r21
+   * - 17
+     - The APB side used the core reset's asynchronous assertion as data, so a fall close to an
+       access edge could end a write with ``apb_pslverr`` while the core side still performed it.
+     - high
+     - A two-flop synchronizer on ``apb_clk`` carries the core reset's level to the APB side
+       (commit 3e6c844), and the crossing check judges it.
+     - Bench run ``core_reset`` passes in r21, with the synchronizer's latency. Zero-delay
+       simulation cannot show the race itself
+   * - 18
+     - ``bc_ready`` stayed high for two cycles after a BIST start, and a beat taken then was lost.
+     - low
+     - Ready falls with the strobe and its pin register (commit 3e6c844). The top shows no beat
+       after a start.
+     - Bench run ``partition_tb`` passes in r21

@@ -11,10 +11,11 @@ line pins and the VDD and VSS straps on TopMetal2. The function behind these por
 map are given in the interface specification, and the design in the specification. These notes
 cover what the SoC needs to place, supply, clock, test and start the block.
 
-The figures come from the runs in ``runs/`` on the frozen RTL (commit 23a2ab8). Release 1.1 is
-commit 6224573, and its release run r20 rebuilt both levels from a clean checkout to the same GDS
-files as r15 and r18 (the top's layout of commit c90f592, the partition's of dda8a77). Figures that
-name r15 or r18 are the same in r20. Both levels are signed off (see `Sign-off status`_).
+The figures come from the runs in ``runs/``. The RTL was frozen at commit 23a2ab8 and mended at
+3e6c844 and c0979e7 for three faults (run record r21), and the layout changed with it. The release
+run r21 rebuilt both levels from a clean checkout of commit 50fac89 and signed them off (see
+`Sign-off status`_). Flat timing across both levels fails on this layout (see `Clocks and port
+timing`_).
 In the bench's workload run the anti-noise leaves the PHY 28 core cycles after the frame's last
 reference sample arrives (limit 290).
 
@@ -33,10 +34,10 @@ orientation N only, with the PHY's line pins on the south edge.
      - Source
    * - Outline
      - 3,013.92 x 2,318.40 um, 6.987 mm2, 1.300:1
-     - ``DIEAREA`` of the floorplan DEF, r15
+     - ``DIEAREA`` of the floorplan DEF, r21
    * - Orientation in the SoC
      - N
-     - layout and checks of r15
+     - layout and checks of r21
    * - Layers used inside
      - signals on Metal1 to Metal5, supply on Metal1, Metal5, TopMetal1 and TopMetal2
      - ``flow/rnc_top.settings.tcl``, ``flow/top_pdn.tcl``
@@ -71,7 +72,7 @@ The floorplan DEF (``rnc_top_floorplan.def``) gives the die area, the 114 pins, 
 partitions and the PHY as fixed components, the PHY's halo and the routing blockages in that halo.
 It follows the DEF language reference, sections Components, Pins and Blockages, and is written by
 ``scripts/write_soc_floorplan.py`` from the top's routed DEF (``build/rnc_top/final.def``). The
-script reads the file back in a fresh session before keeping it, and in the hand-off of r15 the
+script reads the file back in a fresh session before keeping it, and in the hand-off of r21 the
 read-back found no error or warning.
 
 .. list-table:: Fixed components of the floorplan DEF (um)
@@ -112,13 +113,13 @@ read-back found no error or warning.
 Pins
 ====
 
-The floorplan DEF of r15 holds 114 pins, all ``FIXED``. The 110 signal pins on the north edge are
+The floorplan DEF of r21 holds 114 pins, all ``FIXED``. The 110 signal pins on the north edge are
 0.20 x 0.72 um on Metal4 with their centres at y = 2,318.04, on a 2.4 um pitch. The pin placer
 chose their order, so the bits of a bus are not in sequence and their spans overlap. Take each
-pin's position from the DEF. Only ``apb_paddr[0]`` stands apart, at x = 1,723.68, because the
-block ignores address bits 1 and 0.
+pin's position from the DEF. ``apb_paddr[1]`` and ``apb_paddr[0]``, which the block ignores, sit
+beside the scan inputs, and a gap of 117.6 um follows them.
 
-.. list-table:: Pins by edge (floorplan DEF, r15)
+.. list-table:: Pins by edge (floorplan DEF, r21)
    :header-rows: 1
    :widths: 14 12 74
 
@@ -127,7 +128,7 @@ block ignores address bits 1 and 0.
      - Shapes
    * - North
      - 110
-     - Metal4, 0.20 x 0.72 um, centres from x = 1,272.48 to 1,723.68
+     - Metal4, 0.20 x 0.72 um, centres from x = 1,272.48 to 1,649.28
    * - South
      - 2
      - Metal2, 1.4 x 2.0 um at y = 0 to 2, centres at x = 1,498.56 (``line_p``) and 1,508.64
@@ -139,7 +140,7 @@ block ignores address bits 1 and 0.
      - 2
      - ``VDD`` (39 straps) and ``VSS`` (38 straps) on TopMetal2, see `Supply`_
 
-.. list-table:: North pin groups (floorplan DEF, r15)
+.. list-table:: North pin groups (floorplan DEF, r21)
    :header-rows: 1
    :widths: 26 8 10 14 42
 
@@ -157,47 +158,47 @@ block ignores address bits 1 and 0.
      - 2
      - in
      -
-     - 1,296.48 and 1,298.88
+     - 1,565.28 and 1,644.48
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - 3
      - in
      - ``apb_clk``
-     - 1,303.68, 1,318.08 and 1,478.88
+     - 1,596.48, 1,550.88 and 1,442.88
    * - ``apb_paddr[15:0]``
      - 16
      - in
      - ``apb_clk``
-     - 1,294.08 to 1,541.28, and 1,723.68 (bit 0)
+     - 1,488.48 to 1,538.88, and 1,294.08 (bit 1) and 1,296.48 (bit 0)
    * - ``apb_pwdata[31:0]``
      - 32
      - in
      - ``apb_clk``
-     - 1,483.68 to 1,584.48
+     - 1,445.28 to 1,642.08
    * - ``apb_prdata[31:0]``
      - 32
      - out
      - ``apb_clk``
-     - 1,308.48 to 1,385.28
+     - 1,476.48 to 1,591.68
    * - ``apb_pready``, ``apb_pslverr``
      - 2
      - out
      - ``apb_clk``
-     - 1,306.08 and 1,301.28
+     - 1,594.08 and 1,598.88
    * - ``scan_mode``, ``core_rst_n``, ``scan_en``, ``core_clk``
      - 4
      - in
      -
-     - 1,447.68, 1,452.48, 1,454.88 and 1,457.28
+     - 1,416.48, 1,649.28, 1,646.88 and 1,414.08
    * - ``scan_out[8:0]``
      - 9
      - out
      - both
-     - 1,459.68 to 1,594.08
+     - 1,418.88 to 1,438.08
    * - ``irq``
      - 1
      - out
      - ``core_clk``
-     - 1,476.48
+     - 1,440.48
 
 ``scan_in[7:0]`` and ``scan_out[7:0]`` belong to ``core_clk``, bit 8 to ``apb_clk``. The line
 pins are drawn 0.2 um wider on each side than the PHY's own 1 x 2 um pins and joined to them by a
@@ -240,11 +241,11 @@ TopMetal1 stripes. The SoC makes no other supply connection.
 Current
 -------
 
-The sign-off's power check of r15 gives 78.17 mW for the top in the functional mode at the typical
-corner (1.20 V, 25 C), with the activity of the bench's workload run. That is about 65 mA from the
-1.20 V supply. The check counts each partition with the 12.12 mW of the partition's own run (r15),
-48.49 mW for the four, and the PHY with the 21.6 mW that its Liberty states (18 mA, an estimate).
-The rest of the top takes the remaining 8.1 mW. No power figure was made at the slow or fast corner.
+The sign-off's power check of r21 gives 80.24 mW for the top in the functional mode at the typical
+corner (1.20 V, 25 C), with the activity of the bench's workload run. That is about 67 mA from the
+1.20 V supply. The check counts each partition with the 12.61 mW of the partition's own run (r21),
+50.43 mW for the four, and the PHY with the 21.6 mW that its Liberty states (18 mA, an estimate).
+The rest of the top takes the remaining 8.2 mW. No power figure was made at the slow or fast corner.
 
 Static IR drop
 --------------
@@ -266,24 +267,24 @@ at most 2%, measured at the top. The level limits stand as ``ir_drop_pct = 1.5``
      - Run
    * - Partition
      - 1.5%
-     - 0.067% (0.81 mV)
-     - 0.091% (1.09 mV)
-     - r15, partition sign-off
+     - 0.073% (0.88 mV)
+     - 0.072% (0.86 mV)
+     - r21, partition sign-off
    * - Top
      - 1.5%
-     - 0.068% (0.82 mV)
-     - 0.040% (0.48 mV)
-     - r15, top sign-off
+     - 0.053% (0.63 mV)
+     - 0.042% (0.51 mV)
+     - r21, top sign-off
    * - Both levels added
      - 3%
-     - 0.135%
-     - 0.131%
+     - 0.126%
+     - 0.114%
      - sum of the rows above
    * - PHY supply pins
      - 2%
      - 0.036% (0.43 mV)
      - 0.039% (0.47 mV)
-     - r15, ``make check-phy-ir``
+     - r21, ``make check-phy-ir``
 
 The analysis is static and starts from ideal supplies on the TopMetal2 pin shapes, so the SoC's
 own grid drop up to the straps comes on top of these figures and is the SoC's to budget.
@@ -332,32 +333,32 @@ insertion delays, measured from the clock pin.
      - Run
    * - ``core_clk``
      - mean over the top's registers, the reference of the port budgets
-     - 2.70
-     - 1.69
-     - 1.12
-     - r15, top sign-off, clocks check
+     - 2.62
+     - 1.66
+     - 1.11
+     - r21, top sign-off, clocks check
    * - ``core_clk``
      - mean over the registers on both sides of the partitions' ports
-     - 2.63
+     - 2.50
      - not run
-     - 1.10
-     - r15, ``make check-port-clocks``
+     - 1.08
+     - r21, ``make check-port-clocks``
    * - ``core_clk``
      - mean over every ``core_clk`` register of both levels
-     - 2.58
+     - 2.42
      - not run
-     - 1.11
-     - r15, ``make flat-timing`` (``port_clocks.rpt``)
+     - 1.07
+     - r21, ``make flat-timing`` (``port_clocks.rpt``)
    * - ``apb_clk``
      - mean over the top's registers, the reference of the port budgets
-     - 0.81
-     - 0.52
-     - 0.35
-     - r15, top sign-off, clocks check
+     - 0.77
+     - 0.49
+     - 0.33
+     - r21, top sign-off, clocks check
 
-The corners are slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. In r15 the
-registers on the top's ports lay within 44 ps (``core_clk``) and 6 ps (``apb_clk``) of the mean at
-the slow corner, and the partitions' port registers within 257 ps.
+The corners are slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. In r21 the
+registers on the top's ports lay within 99 ps (``core_clk``) and 4 ps (``apb_clk``) of the mean at
+the slow corner, and the partitions' port registers within 378 ps.
 
 Port budgets
 ------------
@@ -418,9 +419,16 @@ with a load of 20 fF (``constraints/rnc_top.drivers.sdc``, ``constraints/rnc_top
      -
      -
 
-All of these closed with the block's own views in r15. The top's sign-off passed slack in all 45
-mode and corner items (setup +0.203 ns, hold +0.080 ns), and flat timing across both levels closed
-in both modes at the slow and fast corners (setup +0.123 ns, hold +0.060 ns).
+All of these closed with the block's own views in r21. The top's sign-off passed slack in all 45
+mode and corner items (setup +0.227 ns, hold +0.075 ns). Flat timing across both levels, with each
+level's netlist and each corner's parasitics, does not close on this layout. In ``func`` at the
+slow corner the path from each partition's last scan flop (``g_fxh[1].u_fxh.we_q``) through its
+``scan_out`` pin to the top's ``scan_out`` port misses its 4.0 ns budget by up to 0.269 ns (four
+paths, TNS -0.995 ns). At the fast corner ``scan_in[3]`` misses hold at the top's first scan flop
+of its chain by 5 ps, in both modes. Every other path closes (setup at least +0.206 ns at the PHY,
+hold +0.069 ns). The scan ports carry no function in ``func``. In ``shift``, where they do, the
+``scan_out`` paths close with 19.7 ns to spare, but the hold miss at ``scan_in[3]`` stands there
+too, so the SoC should give that input 5 ps more hold until a later layout closes it.
 
 Resets and start-up
 ===================
@@ -479,7 +487,7 @@ Scan replaces every flop. There are nine chains, eight on ``core_clk`` and one o
 chain *i* runs from ``scan_in[i]`` through a segment of top flops and then chain *i* mod 2 of
 partition *i*/2 to ``scan_out[i]``. The chains were stitched by location after placement.
 
-.. list-table:: Chains of r15
+.. list-table:: Chains of r21
    :header-rows: 1
    :widths: 10 14 14 18 22 22
 
@@ -491,52 +499,52 @@ partition *i*/2 to ``scan_out[i]``. The chains were stitched by location after p
      - Length
    * - 0
      - ``core_clk``
-     - 448
+     - 418
      - ``u_part0`` 0
-     - 3,366
-     - 3,814
+     - 3,375
+     - 3,793
    * - 1
      - ``core_clk``
-     - 447
+     - 417
      - ``u_part0`` 1
-     - 3,366
-     - 3,813
+     - 3,375
+     - 3,792
    * - 2
      - ``core_clk``
-     - 475
+     - 503
      - ``u_part1`` 0
-     - 3,366
-     - 3,841
+     - 3,375
+     - 3,878
    * - 3
      - ``core_clk``
-     - 475
+     - 503
      - ``u_part1`` 1
-     - 3,366
-     - 3,841
+     - 3,375
+     - 3,878
    * - 4
      - ``core_clk``
-     - 357
+     - 352
      - ``u_part2`` 0
-     - 3,366
-     - 3,723
+     - 3,375
+     - 3,727
    * - 5
      - ``core_clk``
-     - 356
+     - 352
      - ``u_part2`` 1
-     - 3,366
-     - 3,722
+     - 3,375
+     - 3,727
    * - 6
      - ``core_clk``
-     - 315
+     - 322
      - ``u_part3`` 0
-     - 3,366
-     - 3,681
+     - 3,375
+     - 3,697
    * - 7
      - ``core_clk``
-     - 315
+     - 321
      - ``u_part3`` 1
-     - 3,366
-     - 3,681
+     - 3,375
+     - 3,696
    * - 8
      - ``apb_clk``
      - 92
@@ -545,9 +553,9 @@ partition *i*/2 to ``scan_out[i]``. The chains were stitched by location after p
      - 92
 
 The lengths are those that the scan shift simulation found on the routed netlists in the own checks
-of r15 (``make sim-scan-shift``), where every chain shifted a random pattern, all zeros and all ones
+of r21 (``make sim-scan-shift``), where every chain shifted a random pattern, all zeros and all ones
 at 40 ns. The top segments are in the top's chain file (``build/rnc_top/scan_chains.tsv``). At
-25 MHz the longest chain takes 3,841 cycles, 153.6 us, to load.
+25 MHz the longest chain takes 3,878 cycles, 155.1 us, to load.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -589,17 +597,17 @@ The PHY
    * - Place
      - origin (1,303.68, 0), orientation N, in the middle of the spine with its south edge on the
        outline
-     - floorplan DEF, r15
+     - floorplan DEF, r21
    * - Halo
      - 25 um on the west, east and north, 0 on the south (1,278.68 to 1,728.68, 0 to 525)
-     - floorplan DEF, r15
+     - floorplan DEF, r21
    * - Cells in the halo
-     - none of 158,013 components
-     - r15, ``make check-keepout``
+     - none of 157,048 components
+     - r21, ``make check-keepout``
    * - Routing blockages
      - Metal1 to Metal5 on the halo's sides, Metal1, Metal3 and Metal5 on its north strip, so a
        wire crosses it only straight to a PHY pin
-     - floorplan DEF, r15
+     - floorplan DEF, r21
    * - Line pins
      - ``line_p`` and ``line_n``, Metal2, 1 x 2 um on the PHY's south edge, at the block's own line
        pins
@@ -616,8 +624,8 @@ The PHY
      - 18 mA static (estimate)
      - the PHY's figures, interface specification
    * - Interface timing, flat
-     - setup +0.184 ns (slow), hold +0.150 ns (fast), 106 pins timed
-     - r15, ``make flat-timing``
+     - setup +0.206 ns (slow), hold +0.069 ns (fast), 106 pins timed
+     - r21, ``make flat-timing``
 
 The PHY's LEF, Liberty and simulation model are ours, written from the figures that the analog team
 gave (interface specification, section PHY). ``views/make_abus_phy_lef.py`` writes the LEF and
@@ -666,7 +674,7 @@ The result is read from ``BIST_STATUS`` (0x044), which a start clears.
 
 A pass reads 0x0000_0001. For example, a fault in the ``taps`` SRAM of ``u_part2`` (bit 5 + 4 x 2
 + 2) reads 0x0000_8003. The bench's ``bist`` and ``bist_stuck`` runs (one cell stuck in every
-512x64 SRAM, read twice) passed in the sign-off bench check of r15.
+512x64 SRAM, read twice) passed in the sign-off bench check of r21.
 
 Estimates and stand-in views
 ============================
@@ -681,14 +689,14 @@ Estimates and stand-in views
    * - PHY LEF, Liberty and model
      - the analog team's figures, written by our generators, with our own typical timing and
        antenna areas
-     - The PHY interface timing (+0.184 ns, +0.150 ns in r15) holds for these figures only.
+     - The PHY interface timing (+0.206 ns, +0.069 ns in r21) holds for these figures only.
    * - PHY current
      - 18 mA static, an estimate
-     - The power of r15 (78.17 mW) and every IR drop above, the PHY's pins included, are
+     - The power of r21 (80.24 mW) and every IR drop above, the PHY's pins included, are
        estimates.
    * - PHY layout
      - none, the cell is empty in our GDS
-     - DRC and LVS of r15 treat the PHY as a black box with no transistors drawn.
+     - DRC and LVS of r21 treat the PHY as a black box with no transistors drawn.
    * - SRAM fast corner
      - the kit's fast SRAM Liberty is characterized at 1.32 V and -55 C, while the cells' fast
        corner is 1.32 V and -40 C
@@ -700,8 +708,9 @@ Estimates and stand-in views
      - ``flow/partition_abstract.tcl`` and ``flow/top_abstract.tcl`` read the typical extraction
        (``final.spef``) for the slow and fast views too
      - The slow view's wire delays are about 12% low and the fast view's about 12% high, which
-       errs on the unsafe side for setup at slow and for hold at fast. Flat timing of r15, with
-       each corner's own parasitics, closed at both corners.
+       errs on the unsafe side for setup at slow and for hold at fast. Flat timing of r21, with
+       each corner's own parasitics, misses setup by 0.269 ns at slow on the partitions'
+       ``scan_out`` paths in ``func``, which the top's sign-off does not see.
    * - Power activity
      - the workload run without cell delays, at the typical corner only
      - Glitch power is left out, and no power figure exists at slow or fast.
@@ -713,8 +722,8 @@ Estimates and stand-in views
 Sign-off status
 ===============
 
-The release run r20 (``make signoff`` from a clean checkout at commit 6224573, release 1.1)
-signs off both levels, and ``signoff/pending`` is empty.
+The run r21 (``make signoff`` from a clean checkout at commit 50fac89, after the RTL mends of
+3e6c844 and c0979e7) signs off both levels, and ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -725,20 +734,22 @@ signs off both levels, and ``signoff/pending`` is empty.
      - Verdict
      - Open
    * - ``rnc_partition``
-     - r20, 6224573
+     - r21, 50fac89
      - PASS, 30 checks passed
      - nothing
    * - ``rnc_top``
-     - r20, 6224573
+     - r21, 50fac89
      - PASS, 31 checks passed
      - nothing
 
-Release 1.0 (commit 49baf1a, r18) had ended OPEN at the top on its mutant bar (25 of 30 against
-26). Release 1.1 adds a coupling fault to the BIST run of the testbench (r19), which takes the top
-to 26 of 30; its RTL, constraints and layout are those of release 1.0.
+Release 1.1 (commit 6224573, r20) was signed off on the RTL before the mends. It serves a
+coefficient request only between samples, so an APB access to COEF can hold the bus while a
+frame's microphones are missing, and its APB side uses the core reset's assertion unsynchronized.
+The SoC should take the views of r21.
 
-The own checks of r20 (flat timing, port clocks, channels, keep-out, PHY IR drop, strict antennas,
-scan shift and four-state reset simulations) passed. The following were not run or were left out:
+The own checks of r21 (port clocks, channels, keep-out, PHY IR drop, strict antennas, scan shift
+and four-state reset simulations) passed, and flat timing failed (see `Clocks and port timing`_).
+The following were not run or were left out:
 
 * the kit's extra DRC rules and the density check, at both levels,
 * DRC and LVS inside the kit's SRAMs and the PHY, which are black boxes,
@@ -751,7 +762,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff/``. Each file's run and commit are those of
-the release run r20 at commit 6224573, and ``MANIFEST.tsv`` lists every file with its size, MD5
+the run r21 at commit 50fac89, and ``MANIFEST.tsv`` lists every file with its size, MD5
 and commit.
 
 .. list-table::
@@ -766,80 +777,80 @@ and commit.
        empty ``abus_phy``)
      - ``make handoff``
      - ``flow/top_final.tcl``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_top/rnc_top.lef``
      - ``make handoff``
      - ``flow/top_abstract.tcl``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_top/rnc_top_slow.lib``, ``rnc_top_typ.lib``, ``rnc_top_fast.lib``
      - ``make handoff``
      - ``flow/top_abstract.tcl``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_top/rnc_top.v``
      - ``make handoff``
      - ``flow/top_final.tcl``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_top/rnc_top_slow.spef``, ``rnc_top_typ.spef``, ``rnc_top_fast.spef``
      - ``make handoff``
      - ``scripts/extract_spef.tcl``, the router's extraction of the final database with the
        platform's rules scaled by ``scripts/scale_rcx_capacitance.py``, one session a corner
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_top/rnc_top.func.sdc``, ``rnc_top.shift.sdc``
      - ``make handoff``
      - ``flow/top_abstract.tcl`` from ``constraints/rnc_top.*.sdc``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_partition/rnc_partition.gds``
      - ``make handoff``
      - ``flow/partition_final.tcl``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_partition/rnc_partition.lef``
      - ``make handoff``
      - ``flow/partition_abstract.tcl``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_partition/rnc_partition_slow.lib``, ``rnc_partition_typ.lib``,
        ``rnc_partition_fast.lib``
      - ``make handoff``
      - ``flow/partition_abstract.tcl``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_partition/rnc_partition.v``
      - ``make handoff``
      - ``flow/partition_final.tcl``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_partition/rnc_partition_slow.spef``, ``rnc_partition_typ.spef``,
        ``rnc_partition_fast.spef``
      - ``make handoff``
      - ``scripts/extract_spef.tcl``, as for the top
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_partition/rnc_partition.func.sdc``, ``rnc_partition.shift.sdc``
      - ``make handoff``
      - ``flow/partition_abstract.tcl`` from ``constraints/rnc_partition.*.sdc``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_partition/rnc_partition.budgets.sdc`` (port budgets)
      - ``make handoff``
      - ``scripts/partition_budgets.tcl``, the views' constraints as the timer holds them at the
        slow corner
-     - r20, 6224573
+     - r21, 50fac89
    * - ``abus_phy/abus_phy.lef``
      - ``make handoff``
      - ``views/make_abus_phy_lef.py``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``abus_phy/abus_phy_slow.lib``, ``abus_phy_typ.lib``, ``abus_phy_fast.lib``
      - ``make handoff``
      - ``views/make_abus_phy_lib.py``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``abus_phy/abus_phy.sv``
      - ``make handoff``
      - hand-written (``views/abus_phy.sv``), with the package it imports (``abus_phy_pkg.sv``)
-     - r20, 6224573
+     - r21, 50fac89
    * - ``flat_timing/`` (``func`` and ``shift``, slow and fast)
      - ``make handoff``
      - ``scripts/flat_timing.tcl``, ``scripts/port_clocks_report.tcl``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``rnc_top_floorplan.def``
      - ``make handoff``
      - ``scripts/write_soc_floorplan.py``
-     - r20, 6224573
+     - r21, 50fac89
    * - ``MANIFEST.tsv`` (file, size, MD5, commit)
      - ``make handoff``
      - ``make handoff``
-     - r20, 6224573
+     - r21, 50fac89

@@ -673,8 +673,8 @@ core-side accesses until the core side reports its handshake idle. A stale ackno
 never completes a new access.
 
 Scan replaces all flops. Core chain *i* (0 to 7) runs from ``scan_in[i]`` through a segment of top
-flops and then partition *i*/2's chain *i* mod 2 to ``scan_out[i]``, 3,681 to 3,841 flops each in the
-layout of r15 (3,366 in the partition and 315 to 475 in the top). The APB domain has a separate chain of 92 flops on
+flops and then partition *i*/2's chain *i* mod 2 to ``scan_out[i]``, 3,696 to 3,878 flops each in the
+layout of r21 (3,375 in the partition and 321 to 503 in the top). The APB domain has a separate chain of 92 flops on
 ``scan_in[8]`` and ``scan_out[8]``. The scan outputs are tied low in the RTL and the chains are
 stitched by location after the first global placement. The top's segments are taken from the
 spine quadrant next to their partition and run towards its pins. No chain ends on a
@@ -761,9 +761,9 @@ Into the SRAMs it errs the other way. An SRAM's hold requirement shrinks as it g
 -40 C, and the hold checks into the SRAMs are optimistic by that amount. The kit gives nothing to
 size it. As a rough estimate, even if the whole 0.23 ns between the typical and the fast view came
 from their 80 C of temperature and none from their 0.12 V, the 15 C would be worth about 0.04 ns.
-The worst hold paths of both levels end at SRAM inputs, with +0.073 ns in the partition and
-+0.080 ns in the top in the sign-off runs of r15, so they keep that estimate in hand, but not with
-a wide margin.
+The partition's worst hold path ends at an SRAM input with +0.062 ns in the sign-off run of r21,
+so it keeps that estimate in hand, but not with a wide margin. The top's worst hold path in r21
+(+0.075 ns) runs from ``scan_in[3]`` to a scan flop.
 
 Sizes and margins
 =================
@@ -837,11 +837,14 @@ the following runs.
        unused address class.
    * - ``coef_busy``
      - Coefficient loads between samples during traffic, checked with the n+1 rule, and reads
-       during processing, accepted with either value.
+       during processing, accepted with either value. Then a frame whose microphones never arrive,
+       and COEF accesses in the wait for ERR, each to complete within 300 core cycles.
    * - ``core_reset``
      - Core reset alone in mid-traffic and with the clock stopped, after one and after two
        configuration writes, accesses during the reset and in the first cycle after it, and the
-       zeroing that follows.
+       zeroing that follows. A core reset that falls at eight points of the ``apb_clk`` cycle
+       before the access edge of a write and of a read, whose access must end with
+       ``apb_pslverr`` at the third or fourth edge and leave the register unchanged.
    * - ``apb_reset``
      - APB reset alone in mid-traffic with a coefficient access waiting, then an access in the first
        cycle after it. The engine's output and registers must not change.
@@ -866,7 +869,17 @@ the following runs.
      - Each interrupt source with its enable, the ``irq`` output and clearing by W1C.
 
 The ``regs`` and ``history`` runs cover the register map and the history pointer past its sixth
-bit.
+bit. In every run the bench also checks that ``apb_pready`` is high only in an access phase and
+never in two cycles running, with ``apb_pslverr`` and ``apb_prdata`` only beside it.
+
+A second testbench (``tb/partition_tb.sv``, runs ``+seed=1`` and ``+seed=2``) drives one partition
+at its own pins, and ``tb/partition_boundary.sv`` checks the rules of the partition ports in every
+cycle, among them ``bc_ready`` low and ``sts_busy`` high while ``bist_busy`` is high. Besides
+resets, init, coefficient traffic and BIST it shows a HEAD in the cycle after a BIST start, which
+must wait for BIST and the init, and makes coefficient accesses in the gaps of a sample: between
+FX beats, in the wait for ERR and between UPD beats. Each must be answered within 48 cycles. Tap
+writes there go to taps that have been read and not yet written back, and must never be
+overwritten by the write-back of the update, which the bench predicts from an ERR beat of zeros.
 
 Two more simulations run on the routed netlists of both levels. The scan shift simulation
 (``tb/scan_shift_tb.sv``) holds both resets inactive in ``shift`` mode, shifts a random pattern,
@@ -892,3 +905,8 @@ outline of 1,251.36 x 1,149.12 um with a 452 um port column, and from it the die
 3,013.92 x 2,318.40 um (1.300:1, 6.987 mm2) with a 511.20 um spine and 20.16 um channels, as
 derived under `Floorplan`_. From here on an RTL change needs a reason from a report, a review
 or a failing test, and the outline is changed only with it.
+
+The RTL changed after the freeze at commit 3e6c844, for three faults that tests at the pins show:
+coefficient requests are served in the gaps between beats as well as between samples, the APB side
+takes the core reset through a two-flop synchronizer, and ``bc_ready`` falls with the BIST strobe.
+The outline stayed as it was.

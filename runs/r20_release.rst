@@ -126,6 +126,6 @@ Not run, or left out
 - ``--release``, which would hold the partition to its own bench's mutant figure (24 of 30).
 - Gate simulation of the partition's pin bench: the gate simulation check ran the twelve runs of
   the top-level bench on both netlists (24 items), not the extra bench.
-- The bench was not shortened (issue 11, item 3): the workload still sends six frames, since its
+- The bench was not shortened: the workload still sends six frames, since its
   activity gives the recorded power figures. Its time under load is given above (21.6 s and
   17.9 s, within the command's 40 s).

@@ -331,3 +331,23 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - n/a
      - 0 (sign-off DRC clean in 590 rules)
      - 6.987 mm2
+   * - r21_release
+     - 50fac89
+     - rnc_partition
+     - mended RTL, ``make signoff`` from a clean checkout; SIGNOFF PASS, 30 checks
+     - +0.414 (sign-off)
+     - 0
+     - +0.062
+     - 3,914 over the reduced capacity (global route)
+     - 0 (sign-off DRC clean in 590 rules)
+     - 1.438 mm2, 710,321 um2 cells
+   * - r21_release
+     - 50fac89
+     - rnc_top
+     - mended RTL, ``make signoff`` from a clean checkout; SIGNOFF PASS, 31 checks (mutants 26 of 30); flat timing fails (-0.269 ns setup, -0.005 ns hold)
+     - +0.227 (sign-off)
+     - 0
+     - +0.075
+     - n/a
+     - 0 (sign-off DRC clean in 590 rules)
+     - 6.987 mm2

@@ -9,82 +9,98 @@ four lanes of 16x32 multiply-accumulate and four SRAMs each) that serve two spea
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes are in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is
-[doc/design_review.rst](doc/design_review.rst). The RTL is frozen at commit 23a2ab8.
+[doc/design_review.rst](doc/design_review.rst). The RTL was frozen at commit 23a2ab8 and mended
+after it for three faults at commits 3e6c844 and c0979e7.
 
 ![Top level after routing](doc/images/rnc_top_routed.png)
 
 The routed top level: the four partitions (N, FN, S, FS, drawn as their abstracts) round the
 spine, the top's signal wires on Metal2 to Metal5 in the spine and the channels, and the PHY at
-the south edge in its halo (`make images`, commit c90f592, the layout of the release).
+the south edge in its halo (`make images`, commit 50fac89, the layout of r21).
 
 ## Targets and results
 
-The figures are those of the release run r20, `make signoff` from a clean checkout at commit
-6224573 (release 1.1), unless the Run column names another. The run rebuilt both levels from the
-RTL (frozen at 23a2ab8) to GDS byte for byte as in r15 and r18, ran the sign-off command on each
-level and then the project's own checks. Timing is at the slow corner (1.08 V, 125 C) with 5%
+The figures are those of the run r21, `make signoff` from a clean checkout at commit 50fac89,
+unless the Run column names another. The run rebuilt both levels from the mended RTL to GDS, ran
+the sign-off command on each level and then the project's own checks. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and 0.24 ns setup uncertainty, and hold also at the fast corner with 0.05 ns.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8 ns, setup and hold met in every mode and corner | setup +0.510 ns, hold +0.073 ns, all 39 items | r20, partition sign-off |
-| Core clock, top | 8 ns, setup and hold met in every mode and corner | setup +0.203 ns, hold +0.080 ns, all 45 items (both modes, three corners) | r20, top sign-off |
-| Flat timing across both levels | met in both modes at both corners | setup +0.123 ns (slow), hold +0.060 ns (fast) | r20, `make flat-timing` |
-| PHY interface in flat timing | met at both corners | setup +0.184 ns (slow), hold +0.150 ns (fast), 106 pins timed | r20, `make flat-timing` |
-| Port registers across levels | within 500 ps of the mean clock arrival | 257 ps skew at slow, 83 ps at fast | r20, `make check-port-clocks` |
-| Anti-noise latency | at most 290 cycles | 28 cycles | r20, bench check, workload run |
-| Cycles a sample | at most 31,250 | 2,653 | r20, bench check, workload run |
-| Die | 1.3:1, the outline of RTL freeze | 3,013.92 x 2,318.40 um, 6.987 mm2 (goal at most 6,987,500 um2), 1.300:1 | r20, goals check |
-| Partition outline | the outline of RTL freeze | 1,251.36 x 1,149.12 um (goal at most 1,438,000 um2) | r20, goals check |
-| Partition utilization | 62% at RTL freeze | 62.0% of the synthesized netlist (541,490 um2); routed cells fill 85.0% of the rows (88.3% of the core with the SRAMs) | r16 |
-| Channels between partitions | at most 40 um | 20.16 um | r20, `make check-channels` |
-| PHY keep-out | no cell in its 25 um halo | none of 158,013 components | r20, `make check-keepout` |
-| Static IR drop, partition | 1.5% | 0.091% (1.09 mV) | r20, partition sign-off |
-| Static IR drop, top | 1.5% | 0.068% on VDD, 0.040% on VSS, at 78.17 mW | r20, top sign-off |
-| Static IR drop at the PHY supply pins | 2% | 0.036% on VDD, 0.039% on VSS | r20, `make check-phy-ir` |
-| Antennas across the partitions' edges | none in the top GDS | none in 31 rules, with no credit for drivers joined on a higher metal | r20, `make check-strict-antenna` |
-| DRC, both levels | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release) | r20, both sign-offs, with a swap file |
-| LVS, both levels | clean | partition clean; top clean with 158,014 instances, 17,458 nets and 114 ports | r20, both sign-offs |
-| Scan chains | every chain shifts | 9 chains of 92 to 3,841 flops shift a pattern, zeros and ones | r20, `make sim-scan-shift` |
-| Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | r20, `make sim-reset-x` |
-| Coverage | 90% of lines and branches | partition 98.63% and 98.12%; top 98.88% and 98.42% | r20, both sign-offs |
-| Mutants | 85% caught (26 of 30) | partition 27 of 30; top 26 of 30 | r20, both sign-offs |
-| Partition cells | about 26,000 | 28,121 synthesized, 34,868 placed | r10 |
+| Core clock, partition | 8 ns, setup and hold met in every mode and corner | setup +0.414 ns, hold +0.062 ns, all 39 items | r21, partition sign-off |
+| Core clock, top | 8 ns, setup and hold met in every mode and corner | setup +0.227 ns, hold +0.075 ns, all 45 items (both modes, three corners) | r21, top sign-off |
+| Flat timing across both levels | met in both modes at both corners | **not met**: setup -0.269 ns (slow, `func`, four paths from a partition's last scan flop to the top's `scan_out`), hold -0.005 ns (fast, both modes, `scan_in[3]` to its first scan flop) | r21, `make flat-timing` |
+| PHY interface in flat timing | met at both corners | setup +0.206 ns (slow), hold +0.069 ns (fast), 106 pins timed | r21, `make flat-timing` |
+| Port registers across levels | within 500 ps of the mean clock arrival | 378 ps skew at slow, 166 ps at fast | r21, `make check-port-clocks` |
+| Anti-noise latency | at most 290 cycles | 28 cycles | r21, bench check, workload run |
+| Cycles a sample | at most 31,250 | 2,653 | r21, bench check, workload run |
+| Die | 1.3:1, the outline of RTL freeze | 3,013.92 x 2,318.40 um, 6.987 mm2 (goal at most 6,987,500 um2), 1.300:1 | r21, goals check |
+| Partition outline | the outline of RTL freeze | 1,251.36 x 1,149.12 um (goal at most 1,438,000 um2) | r21, goals check |
+| Partition utilization | 62% at RTL freeze | 62.1% of the synthesized netlist (542,707 um2); placed cells fill 79.5% of the rows | r21, `make part_check` |
+| Channels between partitions | at most 40 um | 20.16 um | r21, `make check-channels` |
+| PHY keep-out | no cell in its 25 um halo | none of 157,048 components | r21, `make check-keepout` |
+| Static IR drop, partition | 1.5% | 0.073% (0.88 mV) | r21, partition sign-off |
+| Static IR drop, top | 1.5% | 0.053% on VDD, 0.042% on VSS, at 80.24 mW | r21, top sign-off |
+| Static IR drop at the PHY supply pins | 2% | 0.036% on VDD, 0.039% on VSS | r21, `make check-phy-ir` |
+| Antennas across the partitions' edges | none in the top GDS | none in 31 rules, with no credit for drivers joined on a higher metal | r21, `make check-strict-antenna` |
+| DRC, both levels | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release) | r21, both sign-offs, with a swap file |
+| LVS, both levels | clean | partition clean; top clean with 157,049 instances, 17,636 nets and 114 ports | r21, both sign-offs |
+| Scan chains | every chain shifts | 9 chains of 92 to 3,878 flops shift a pattern, zeros and ones | r21, `make sim-scan-shift` |
+| Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | r21, `make sim-reset-x` |
+| Coverage | 90% of lines and branches | partition 98.66% and 98.18%; top 98.62% and 98.10% | r21, both sign-offs |
+| Mutants | 85% caught (26 of 30) | partition 27 of 30; top 26 of 30 | r21, both sign-offs |
+| Partition cells | about 26,000 | 28,262 synthesized | r21, size check |
 
-## Release 1.1
+## Sign-off of the mended RTL
 
-Release 1.1 is commit 6224573. Its release run r20 ([runs/r20_release.rst](runs/r20_release.rst))
-gives SIGNOFF PASS at both levels: the partition with 30 checks passed, the top with 31, among
-them the level below and the mutant bar (26 of 30 caught). The project's own checks and
-`make handoff` pass in the same run, and its manifest names that commit. Release 1.1 differs
-from release 1.0 (49baf1a, r18, which ended OPEN at the top on its mutant bar, 25 of 30) by the
-coupling-fault BIST run of the testbench (r19) and by records and documents; the RTL, the
-constraints and the layout are the same. To rebuild the release and its hand-off folder from a
-clean checkout, give the machine swap (see below) and run
+Three faults of the RTL frozen at 23a2ab8 were mended after release 1.1, at commits 3e6c844 and
+c0979e7. A coefficient request is now served in the gaps of a sample as well as between samples,
+so an APB access to COEF no longer holds the bus while a frame's microphones are missing. The APB
+side takes the core reset through a two-flop synchronizer, and `bc_ready` falls with a BIST start.
+The testbench has a test for each, which fails on the earlier RTL (commit 74bf822).
 
-    git checkout 6224573
+The run r21 ([runs/r21_release.rst](runs/r21_release.rst)), `make signoff` from a clean checkout
+at commit 50fac89, gives SIGNOFF PASS at both levels: the partition with 30 checks passed, the top
+with 31, among them the level below, the crossing check with the core reset's synchronizer and
+the mutant bar (26 of 30 caught). In the same run `make handoff` passes, and its manifest names
+that commit, and every own check passes but flat timing, which fails (see Open below). To rebuild
+it and its hand-off folder from a clean checkout, give the machine swap (see below) and run
+
+    git checkout 50fac89
     make signoff
 
-Later commits change no layout: commit 542dc3b puts the partition's slow-corner extraction rules
-into the routing stage's checksum, and a build at it gave the same GDS files and timing views.
+Later commits change only documents and records. Release 1.1 (commit 6224573, r20) is the last
+release before the mends and carries the three faults. No ECO script or metal patch exists for
+either layout.
 
-Closed: both levels at full size from the frozen RTL through scan, clock trees, routing, antenna
+Closed: both levels at full size from the mended RTL through scan, clock trees, routing, antenna
 repair, fill and GDS, signed off at both levels by the sign-off command (slack in every mode and
 corner, extraction, electrical, clocks, crossings, equivalence, gate simulation, coverage,
 mutants, power, static IR drop, DRC, LVS, the level below, the outline goals and the run record);
-flat timing across both levels, the PHY interface, port clocks, channels, keep-out, the PHY's IR
-drop, strict antennas, scan shift and four-state reset; the hand-off views, the SoC floorplan DEF
-and its check, and the integration notes. `signoff/pending` is empty.
+the PHY interface in flat timing, port clocks, channels, keep-out, the PHY's IR drop, strict
+antennas, scan shift and four-state reset; the hand-off views, the SoC floorplan DEF and its
+check, and the integration notes. `signoff/pending` is empty.
 
-Open, or left as they are (each in [runs/r20_release.rst](runs/r20_release.rst) or
+Open, or left as they are (each in [runs/r21_release.rst](runs/r21_release.rst) or
 [doc/design_review.rst](doc/design_review.rst)):
 
-- the partition's global route ends 2,935 tracks over the flow's reduced layer capacity, none
-  over the real tracks, with detailed routing clean (review row 8, r16);
+- flat timing across both levels fails on the layout of r21, which the sign-off command, timing
+  the top with the partitions' Liberty views, does not see. In `func` at the slow corner the path
+  from each partition's last scan flop (`g_fxh[1].u_fxh.we_q`, a `sg13g2_sdfrbpq_1` driving
+  0.19 pF with a 1.2 ns slew) through its `scan_out` pin to the top's `scan_out` port misses by up
+  to 0.269 ns, and at the fast corner `scan_in[3]` misses hold at its first scan flop by 5 ps in
+  both modes. The partition's slow view, written with the typical extraction, hides the first. A
+  layout change and a whole run are needed, and neither fitted after r21;
+
+- the partition's global route ends 3,914 tracks over the flow's reduced layer capacity, each
+  edge with free tracks, with detailed routing clean (review row 8, r21);
 - the surviving mutants (partition 3, top 4) rest on reading the RTL, and a `--release` run, which
-  counts the partition's own bench alone, would catch 24 of 30 there;
+  counts the partition's own bench alone, would catch 24 of 30 there; the top's control survivor
+  that never serves a request between FX beats is caught only by the partition's pin bench;
+- the race of the core reset's fall is not simulated (zero delay), only the synchronizer's latency
+  and the outcome, and the minimum `core_rst_n` width of four `apb_clk` cycles is not tested;
 - the bench was not shortened: the workload keeps six frames, whose activity gives the recorded
-  power figures (21.6 s and 17.9 s of RTL simulation under load in r20);
+  power figures (19.1 s and 27.3 s of RTL simulation under load in r21);
 - the partitions' slow and fast timing views are written with the typical extraction; flat
   timing with each corner's extraction closes at both corners (doc/integration.rst);
 - the kit's extra DRC rules and density, and DRC and LVS inside the SRAMs and the PHY, were not
@@ -106,8 +122,9 @@ file's size, checksum and commit, and `make signoff` rebuilds both levels from a
 runs the sign-off command on each level and then the project's own checks
 (`scripts/signoff_steps.sh`). `build/` holds every result, and
 each stage is redone only when the content of its inputs changes. The top's sign-off DRC needs more
-memory than 47 GB: give the machine swap (r14, r15, r18 and r20 used a 64 GB swap file) before
-`make signoff`. The top's whole sign-off run took 2 hours 50 minutes in r20 at six threads, and the whole `make signoff` 3 hours 36 minutes.
+memory than 47 GB: give the machine swap (r14, r15, r18, r20 and r21 used a 64 GB swap file) before
+`make signoff`. The top's whole sign-off run took 2 hours 54 minutes in r21 at six threads, and
+the whole `make signoff` 3 hours 41 minutes.
 
 | Folder | Holds |
 |---|---|
