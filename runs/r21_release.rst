@@ -134,7 +134,9 @@ Flat timing fails::
     FAIL: shift fast core_clk hold WNS -0.005 ns, TNS -0.005 ns
 
 The four setup misses run from each partition's last scan flop, ``g_fxh[1].u_fxh.we_q`` (a
-``sg13g2_sdfrbpq_1`` whose Q drives 0.193 pF with a 1.21 ns slew at the slow corner), through the
+``sg13g2_sdfrbpq_1`` whose Q drives 0.193 pF with a 1.21 ns slew at the slow corner), placed at
+(756.96, 914.76) um, about 1.65 mm of Manhattan distance from the partition's ``scan_out[1]`` pin at
+(0.36, 19.74) um, where the stitch by location ended the chain. The path continues through the
 partition's ``scan_out`` pin and the top's output buffers to the top's ``scan_out[1]``, ``[3]``,
 ``[5]`` and ``[7]``, whose ``func`` budget is 4.0 ns. The top's sign-off times them through the
 partition's slow view, which is written with the typical extraction, and finds them met (top setup
