@@ -25,7 +25,8 @@ foreach {layer adjustment} $route_adjustments {
 global_placement_with_seed $place_seed -timing_driven -density $place_density
 
 # Scan chains
-# One serpentine through all flops from the south, cut in equal halves
+# One serpentine through all flops from the south, cut in equal halves. Each half then ends
+# on the flop nearest to its scan_out pin, taken out of the serpentine.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 set block [ord::get_db_block]
 set scan_flops {}
@@ -35,12 +36,19 @@ foreach inst [$block getInsts] {
   }
 }
 set ordered [scan_serpentine $scan_flops $scan_stripe_height 0]
+set ends {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set end [scan_end_near $ordered $scan_end_excluded [$block findBTerm "scan_out\[$chain\]"]]
+  set ordered [lsearch -all -inline -not -exact $ordered $end]
+  lappend ends $end
+  puts "SCAN chain $chain ends on [$end getName]"
+}
 set chain_length [expr {([llength $ordered] + $scan_chain_count - 1) / $scan_chain_count}]
 set chains {}
 set buffer_master [[ord::get_db] findMaster $scan_buffer]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set flops [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
-  set flops [scan_safe_end $flops $scan_first_stages]
+  lappend flops [lindex $ends $chain]
   set entry [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set last [scan_link $flops $entry]
   scan_drive $block [[$block findBTerm "scan_out\[$chain\]"] getNet] $last $buffer_master "scan_out_buffer_$chain"

@@ -111,7 +111,7 @@ set scan_twins {
 set scan_enable_port scan_en
 set scan_chain_count 2
 set scan_stripe_height 37.8
-set scan_first_stages {*_sync.stage1* *u_sync_*.meta*}
+set scan_end_excluded {*_sync.* *u_sync_*}
 set scan_buffer sg13g2_buf_2
 set tie_pattern sg13g2_tie*
 

@@ -76,6 +76,38 @@ proc scan_safe_end {flops patterns} {
   return [concat [lreplace $flops $index $index] [list $last]]
 }
 
+# Chain end next to the pin
+# Of the flops that may end a chain (a reset, and no synchronizer stage), the one nearest to
+# the scan_out pin, so that scan_out is registered next to its pin like every other port.
+proc scan_end_near {flops excluded bterm} {
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach flop $flops {
+    set skip 0
+    foreach pattern $excluded {
+      if {[string match $pattern [$flop getName]]} {
+        set skip 1
+      }
+    }
+    if {$skip || ![scan_has_reset $flop]} {
+      continue
+    }
+    set flop_box [$flop getBBox]
+    set distance [expr {abs(([$flop_box xMin] + [$flop_box xMax]) / 2 - $pin_x) + \
+      abs(([$flop_box yMin] + [$flop_box yMax]) / 2 - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $flop
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no flop can end the chain of [$bterm getName]"
+  }
+  return $nearest
+}
+
 # Links the flops in order from entry_net and returns the net of the last flop's output
 proc scan_link {flops entry_net} {
   set previous $entry_net
