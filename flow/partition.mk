@@ -100,12 +100,14 @@ $(PART_DIR)/8_route.odb: $(PART_DIR)/8_route.md5 | $(PART_DIR)/7_grt.odb
 $(PART_DIR)/final.gds: $(PART_DIR)/final.md5 | $(PART_DIR)/8_route.odb
 	$(PART_ENV) $(PNR) flow/partition_final.tcl > $(PART_DIR)/final.log 2>&1 || { tail -30 $(PART_DIR)/final.log; exit 1; }
 
-# Abstract views, from the final database unless PART_ABSTRACT_SOURCE names an earlier stage
+# Abstract views, from the final database unless PART_ABSTRACT_SOURCE names an earlier stage.
+# From the final database, each corner's timing view reads that corner's extraction.
 PART_ABSTRACT_DB = $(if $(filter final,$(PART_ABSTRACT_SOURCE)),$(PART_DIR)/final.gds,$(PART_DIR)/$(PART_ABSTRACT_SOURCE).odb)
+PART_ABSTRACT_SPEF = $(if $(filter final,$(PART_ABSTRACT_SOURCE)),$(PART_DIR)/rnc_partition_%.spef)
 $(PART_DIR)/rnc_partition.lef: $(PART_DIR)/abstract.md5 | $(PART_ABSTRACT_DB)
 	$(PART_ENV) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) ABSTRACT_VIEW=lef $(PNR) flow/partition_abstract.tcl > $(PART_DIR)/abstract_lef.log 2>&1 || { tail -30 $(PART_DIR)/abstract_lef.log; exit 1; }
-$(PART_DIR)/rnc_partition_%.lib: $(PART_DIR)/abstract.md5 | $(PART_ABSTRACT_DB)
-	$(PART_ENV) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) ABSTRACT_VIEW=$* $(PNR) flow/partition_abstract.tcl > $(PART_DIR)/abstract_$*.log 2>&1 || { tail -30 $(PART_DIR)/abstract_$*.log; exit 1; }
+$(PART_DIR)/rnc_partition_%.lib: $(PART_DIR)/abstract.md5 $(PART_ABSTRACT_SPEF) | $(PART_ABSTRACT_DB)
+	$(PART_ENV) ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) ABSTRACT_VIEW=$* ABSTRACT_SPEF=$(PART_DIR)/rnc_partition_$*.spef $(PNR) flow/partition_abstract.tcl > $(PART_DIR)/abstract_$*.log 2>&1 || { tail -30 $(PART_DIR)/abstract_$*.log; exit 1; }
 
 # Picture and floorplan check
 $(PART_IMAGE): $(PART_DIR)/image.md5 | $(PART_DIR)/5_place.odb

@@ -37,8 +37,9 @@ if {$view in {func shift}} {
 
 # Timing model
 # One corner per session, since with several loaded every view takes the slow
-# clock-to-output. The views' constraints set no driving cells, which the model would
-# otherwise count into every arc that starts at an input.
+# clock-to-output. The parasitics of the final database are that corner's extraction.
+# The views' constraints set no driving cells, which the model would otherwise count
+# into every arc that starts at an input.
 foreach lib [dict get $liberty $view] {
   read_liberty $lib
 }
@@ -47,7 +48,7 @@ set ::clock_tree_built [expr {$abstract_source ne "5_place"}]
 read_sdc $views_sdc_file
 source $platform_dir/setRC.tcl
 if {$abstract_source eq "final"} {
-  read_spef $results_dir/final.spef
+  read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement
 }

@@ -49,7 +49,7 @@ if {$view in {func shift}} {
 }
 
 # Timing model
-# One corner per session, from the functional constraints, with parasitics from extraction.
+# One corner per session, from the functional constraints, with that corner's extraction.
 read_sdc $func_sdc
-read_spef $build/final.spef
+read_spef $::env(ABSTRACT_SPEF)
 write_timing_model -library_name rnc_top_$view $build/rnc_top_$view.lib

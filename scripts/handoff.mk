@@ -63,14 +63,15 @@ $(PART_BUDGET_SDC): $(PART_DIR)/budgets.md5 | $(PART_DIR)/final.gds
 
 # Top views
 # One session a view, since with several corners loaded every timing view takes the slow one.
+# Each corner's timing view reads that corner's extraction.
 define top_view
-	$(TOP_ENV) ABSTRACT_VIEW=$(1) $(PNR) flow/top_abstract.tcl > $(TOP_DIR)/$(2).log 2>&1 || { rm -f $@; tail -20 $(TOP_DIR)/$(2).log; exit 1; }
+	$(TOP_ENV) ABSTRACT_VIEW=$(1) $(3) $(PNR) flow/top_abstract.tcl > $(TOP_DIR)/$(2).log 2>&1 || { rm -f $@; tail -20 $(TOP_DIR)/$(2).log; exit 1; }
 endef
 
 $(TOP_DIR)/rnc_top.lef: $(TOP_DIR)/views.md5 | $(TOP_DIR)/final.gds
 	$(call top_view,lef,abstract_lef)
-$(TOP_LIBS): $(TOP_DIR)/rnc_top_%.lib: $(TOP_DIR)/views.md5 | $(TOP_DIR)/final.gds $(PART_VIEW_FILES)
-	$(call top_view,$*,abstract_$*)
+$(TOP_LIBS): $(TOP_DIR)/rnc_top_%.lib: $(TOP_DIR)/views.md5 $(TOP_DIR)/rnc_top_%.spef | $(TOP_DIR)/final.gds $(PART_VIEW_FILES)
+	$(call top_view,$*,abstract_$*,ABSTRACT_SPEF=$(TOP_DIR)/rnc_top_$*.spef)
 $(TOP_MODE_SDCS): $(TOP_DIR)/rnc_top.%.sdc: $(TOP_DIR)/views.md5 | $(TOP_DIR)/final.gds
 	$(call top_view,$*,sdc_$*)
 
