@@ -22,6 +22,13 @@ source [file join $sdc_dir rnc_top.irq.sdc]
 set scan_budget 4.0
 source [file join $sdc_dir rnc_top.scan.sdc]
 
+# Layout repairs the scan inputs' hold with 0.1 ns more than the mode constraints ask. Flat
+# timing of the engine counts their arrival from the mean clock arrival over every register,
+# the partitions' own included, and in r21 found 5 ps of hold missing at the fast corner on
+# scan_in[3] where the top alone, timed with the partitions' views, had none.
+set_input_delay {*}$core_outside -min -0.1 [get_ports {scan_in[7:0]}]
+set_input_delay {*}$apb_outside -min -0.1 [get_ports {scan_in[8]}]
+
 # The scan enable is left free and timed as an input, so that repair sees the shift paths and
 # builds its tree. It only changes in shift and capture at 25 MHz, and its 1 ns arrival leaves
 # the top's tree and each partition's own tree the rest of the 8 ns cycle. The sign-off modes

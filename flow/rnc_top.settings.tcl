@@ -124,6 +124,10 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set setup_margin 0.0
 set hold_margin 0.08
+# Hold repair keeps 0.2 ns of setup slack where it can. The PHY's register pins take most of
+# the cycle as setup time, so a delay cell that hold repair puts before one of them leaves
+# little setup slack after extraction.
+set hold_setup_margin 0.2
 
 # Limits keep a margin for the sign-off's slow extraction, whose capacitance is 12% above this
 # flow's.
