@@ -703,14 +703,8 @@ Estimates and stand-in views
      - Hold at the fast corner on the SRAM paths is timed at a colder corner than the logic.
    * - Extraction corners
      - the kit's nominal extraction rules, with capacitance times 1.12 at slow and 0.88 at fast
-     - The slow and fast SPEF files are scaled, not extracted at corner rules.
-   * - Timing views of both levels
-     - ``flow/partition_abstract.tcl`` and ``flow/top_abstract.tcl`` read the typical extraction
-       (``final.spef``) for the slow and fast views too
-     - The slow view's wire delays are about 12% low and the fast view's about 12% high, which
-       errs on the unsafe side for setup at slow and for hold at fast. Flat timing of r21, with
-       each corner's own parasitics, misses setup by 0.269 ns at slow on the partitions'
-       ``scan_out`` paths in ``func``, which the top's sign-off does not see.
+     - The slow and fast SPEF files, and the timing views of both levels that are written from
+       them, are scaled, not extracted at corner rules.
    * - Power activity
      - the workload run without cell delays, at the typical corner only
      - Glitch power is left out, and no power figure exists at slow or fast.

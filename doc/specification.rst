@@ -677,9 +677,10 @@ flops and then partition *i*/2's chain *i* mod 2 to ``scan_out[i]``, 3,696 to 3,
 layout of r21 (3,375 in the partition and 321 to 503 in the top). The APB domain has a separate chain of 92 flops on
 ``scan_in[8]`` and ``scan_out[8]``. The scan outputs are tied low in the RTL and the chains are
 stitched by location after the first global placement. The top's segments are taken from the
-spine quadrant next to their partition and run towards its pins. No chain ends on a
-synchronizer's first stage, and every chain ends on a flop with a reset, so the scan outputs
-are known after a functional reset.
+spine quadrant next to their partition and run towards its pins. Each partition chain ends on
+the flop with a reset that is nearest to its ``scan_out`` pin, so that ``scan_out`` is registered
+next to its pin like the partition's other ports. No chain ends on a synchronizer stage, and every
+chain ends on a flop with a reset, so the scan outputs are known after a functional reset.
 
 Timing budgets
 ==============
