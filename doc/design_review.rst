@@ -91,9 +91,9 @@ are those of the sign-off's bench check.
      - Each SRAM's pin edge faces a cell band, north-south traffic uses the port column, and read
        data is registered next to the SRAM pins.
      - Partition placement (run r06): the SRAM read paths have +0.67 ns at the slow corner. The
-       routed partition meets setup by +0.414 ns in sign-off and routes with no open and no router
-       violation (r21). Global routing of that layout still ends 3,914 tracks over the flow's
-       reduced layer capacity on 2,800 edges, each with free tracks, so the overflow itself stays
+       routed partition meets setup by +0.535 ns in sign-off and routes with no open and no router
+       violation (r22). Global routing of that layout still ends 1,917 tracks over the flow's
+       reduced layer capacity on 1,405 edges, each with free tracks, so the overflow itself stays
        open
    * - 9
      - In a 460 um spine the 416.64 um history SRAM left 43 um, about 180 tracks, for more than
@@ -165,18 +165,18 @@ are those of the sign-off's bench check.
      - high
      - Requests are served whenever no beat is in process or waiting, in the gaps of a sample too.
        A tap written after it was read keeps its value through the write-back (commit 3e6c844).
-     - Bench runs ``coef_busy`` and ``partition_tb`` pass in r21
+     - Bench runs ``coef_busy`` and ``partition_tb`` pass in r21 and r22
    * - 17
      - The APB side used the core reset's asynchronous assertion as data, so a fall close to an
        access edge could end a write with ``apb_pslverr`` while the core side still performed it.
      - high
      - A two-flop synchronizer on ``apb_clk`` carries the core reset's level to the APB side
        (commit 3e6c844), and the crossing check judges it.
-     - Bench run ``core_reset`` passes in r21, with the synchronizer's latency. Zero-delay
+     - Bench run ``core_reset`` passes in r21 and r22, with the synchronizer's latency. Zero-delay
        simulation cannot show the race itself
    * - 18
      - ``bc_ready`` stayed high for two cycles after a BIST start, and a beat taken then was lost.
      - low
      - Ready falls with the strobe and its pin register (commit 3e6c844). The top shows no beat
        after a start.
-     - Bench run ``partition_tb`` passes in r21
+     - Bench run ``partition_tb`` passes in r21 and r22

@@ -12,10 +12,10 @@ map are given in the interface specification, and the design in the specificatio
 cover what the SoC needs to place, supply, clock, test and start the block.
 
 The figures come from the runs in ``runs/``. The RTL was frozen at commit 23a2ab8 and mended at
-3e6c844 and c0979e7 for three faults (run record r21), and the layout changed with it. The release
-run r21 rebuilt both levels from a clean checkout of commit 50fac89 and signed them off (see
-`Sign-off status`_). Flat timing across both levels fails on this layout (see `Clocks and port
-timing`_).
+3e6c844 and c0979e7 for three faults (run record r21), and the layout changed with it and again
+for flat timing (run record r22). The release run r22 rebuilt both levels from a clean checkout of
+commit e3853e2 and signed them off (see `Sign-off status`_). Flat timing across both levels closes
+on this layout (see `Clocks and port timing`_).
 In the bench's workload run the anti-noise leaves the PHY 28 core cycles after the frame's last
 reference sample arrives (limit 290).
 
@@ -34,10 +34,10 @@ orientation N only, with the PHY's line pins on the south edge.
      - Source
    * - Outline
      - 3,013.92 x 2,318.40 um, 6.987 mm2, 1.300:1
-     - ``DIEAREA`` of the floorplan DEF, r21
+     - ``DIEAREA`` of the floorplan DEF, r22
    * - Orientation in the SoC
      - N
-     - layout and checks of r21
+     - layout and checks of r22
    * - Layers used inside
      - signals on Metal1 to Metal5, supply on Metal1, Metal5, TopMetal1 and TopMetal2
      - ``flow/rnc_top.settings.tcl``, ``flow/top_pdn.tcl``
@@ -72,7 +72,7 @@ The floorplan DEF (``rnc_top_floorplan.def``) gives the die area, the 114 pins, 
 partitions and the PHY as fixed components, the PHY's halo and the routing blockages in that halo.
 It follows the DEF language reference, sections Components, Pins and Blockages, and is written by
 ``scripts/write_soc_floorplan.py`` from the top's routed DEF (``build/rnc_top/final.def``). The
-script reads the file back in a fresh session before keeping it, and in the hand-off of r21 the
+script reads the file back in a fresh session before keeping it, and in the hand-off of r22 the
 read-back found no error or warning.
 
 .. list-table:: Fixed components of the floorplan DEF (um)
@@ -113,13 +113,14 @@ read-back found no error or warning.
 Pins
 ====
 
-The floorplan DEF of r21 holds 114 pins, all ``FIXED``. The 110 signal pins on the north edge are
+The floorplan DEF of r22 holds 114 pins, all ``FIXED``. The 110 signal pins on the north edge are
 0.20 x 0.72 um on Metal4 with their centres at y = 2,318.04, on a 2.4 um pitch. The pin placer
 chose their order, so the bits of a bus are not in sequence and their spans overlap. Take each
 pin's position from the DEF. ``apb_paddr[1]`` and ``apb_paddr[0]``, which the block ignores, sit
-beside the scan inputs, and a gap of 117.6 um follows them.
+beside the scan inputs. The widest gap between two pins, 45.6 um, lies between x = 1,394.88
+and 1,440.48.
 
-.. list-table:: Pins by edge (floorplan DEF, r21)
+.. list-table:: Pins by edge (floorplan DEF, r22)
    :header-rows: 1
    :widths: 14 12 74
 
@@ -128,7 +129,7 @@ beside the scan inputs, and a gap of 117.6 um follows them.
      - Shapes
    * - North
      - 110
-     - Metal4, 0.20 x 0.72 um, centres from x = 1,272.48 to 1,649.28
+     - Metal4, 0.20 x 0.72 um, centres from x = 1,272.48 to 1,586.88
    * - South
      - 2
      - Metal2, 1.4 x 2.0 um at y = 0 to 2, centres at x = 1,498.56 (``line_p``) and 1,508.64
@@ -140,7 +141,7 @@ beside the scan inputs, and a gap of 117.6 um follows them.
      - 2
      - ``VDD`` (39 straps) and ``VSS`` (38 straps) on TopMetal2, see `Supply`_
 
-.. list-table:: North pin groups (floorplan DEF, r21)
+.. list-table:: North pin groups (floorplan DEF, r22)
    :header-rows: 1
    :widths: 26 8 10 14 42
 
@@ -158,47 +159,47 @@ beside the scan inputs, and a gap of 117.6 um follows them.
      - 2
      - in
      -
-     - 1,565.28 and 1,644.48
+     - 1,308.48 and 1,394.88
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - 3
      - in
      - ``apb_clk``
-     - 1,596.48, 1,550.88 and 1,442.88
+     - 1,310.88, 1,327.68 and 1,469.28
    * - ``apb_paddr[15:0]``
      - 16
      - in
      - ``apb_clk``
-     - 1,488.48 to 1,538.88, and 1,294.08 (bit 1) and 1,296.48 (bit 0)
+     - 1,486.08 to 1,536.48, and 1,294.08 (bit 1) and 1,296.48 (bit 0)
    * - ``apb_pwdata[31:0]``
      - 32
      - in
      - ``apb_clk``
-     - 1,445.28 to 1,642.08
+     - 1,471.68 to 1,579.68
    * - ``apb_prdata[31:0]``
      - 32
      - out
      - ``apb_clk``
-     - 1,476.48 to 1,591.68
+     - 1,315.68 to 1,392.48
    * - ``apb_pready``, ``apb_pslverr``
      - 2
      - out
      - ``apb_clk``
-     - 1,594.08 and 1,598.88
+     - 1,313.28 and 1,306.08
    * - ``scan_mode``, ``core_rst_n``, ``scan_en``, ``core_clk``
      - 4
      - in
      -
-     - 1,416.48, 1,649.28, 1,646.88 and 1,414.08
+     - 1,452.48, 1,457.28, 1,445.28 and 1,454.88
    * - ``scan_out[8:0]``
      - 9
      - out
      - both
-     - 1,418.88 to 1,438.08
+     - 1,440.48 to 1,586.88
    * - ``irq``
      - 1
      - out
      - ``core_clk``
-     - 1,440.48
+     - 1,466.88
 
 ``scan_in[7:0]`` and ``scan_out[7:0]`` belong to ``core_clk``, bit 8 to ``apb_clk``. The line
 pins are drawn 0.2 um wider on each side than the PHY's own 1 x 2 um pins and joined to them by a
@@ -241,11 +242,11 @@ TopMetal1 stripes. The SoC makes no other supply connection.
 Current
 -------
 
-The sign-off's power check of r21 gives 80.24 mW for the top in the functional mode at the typical
-corner (1.20 V, 25 C), with the activity of the bench's workload run. That is about 67 mA from the
-1.20 V supply. The check counts each partition with the 12.61 mW of the partition's own run (r21),
-50.43 mW for the four, and the PHY with the 21.6 mW that its Liberty states (18 mA, an estimate).
-The rest of the top takes the remaining 8.2 mW. No power figure was made at the slow or fast corner.
+The sign-off's power check of r22 gives 78.69 mW for the top in the functional mode at the typical
+corner (1.20 V, 25 C), with the activity of the bench's workload run. That is about 66 mA from the
+1.20 V supply. The check counts each partition with the 12.40 mW of the partition's own run (r22),
+49.59 mW for the four, and the PHY with the 21.6 mW that its Liberty states (18 mA, an estimate).
+The rest of the top takes the remaining 7.5 mW. No power figure was made at the slow or fast corner.
 
 Static IR drop
 --------------
@@ -267,24 +268,24 @@ at most 2%, measured at the top. The level limits stand as ``ir_drop_pct = 1.5``
      - Run
    * - Partition
      - 1.5%
-     - 0.073% (0.88 mV)
-     - 0.072% (0.86 mV)
-     - r21, partition sign-off
+     - 0.076% (0.92 mV)
+     - 0.068% (0.82 mV)
+     - r22, partition sign-off
    * - Top
      - 1.5%
-     - 0.053% (0.63 mV)
-     - 0.042% (0.51 mV)
-     - r21, top sign-off
+     - 0.037% (0.45 mV)
+     - 0.039% (0.47 mV)
+     - r22, top sign-off
    * - Both levels added
      - 3%
-     - 0.126%
-     - 0.114%
+     - 0.113%
+     - 0.107%
      - sum of the rows above
    * - PHY supply pins
      - 2%
      - 0.036% (0.43 mV)
      - 0.039% (0.47 mV)
-     - r21, ``make check-phy-ir``
+     - r22, ``make check-phy-ir``
 
 The analysis is static and starts from ideal supplies on the TopMetal2 pin shapes, so the SoC's
 own grid drop up to the straps comes on top of these figures and is the SoC's to budget.
@@ -333,32 +334,32 @@ insertion delays, measured from the clock pin.
      - Run
    * - ``core_clk``
      - mean over the top's registers, the reference of the port budgets
-     - 2.62
-     - 1.66
-     - 1.11
-     - r21, top sign-off, clocks check
+     - 2.39
+     - 1.49
+     - 0.99
+     - r22, top sign-off, clocks check
    * - ``core_clk``
      - mean over the registers on both sides of the partitions' ports
-     - 2.50
+     - 2.35
      - not run
-     - 1.08
-     - r21, ``make check-port-clocks``
+     - 1.00
+     - r22, ``make check-port-clocks``
    * - ``core_clk``
      - mean over every ``core_clk`` register of both levels
-     - 2.42
+     - 2.33
      - not run
-     - 1.07
-     - r21, ``make flat-timing`` (``port_clocks.rpt``)
+     - 1.04
+     - r22, ``make flat-timing`` (``port_clocks.rpt``)
    * - ``apb_clk``
      - mean over the top's registers, the reference of the port budgets
-     - 0.77
-     - 0.49
-     - 0.33
-     - r21, top sign-off, clocks check
+     - 0.80
+     - 0.51
+     - 0.35
+     - r22, top sign-off, clocks check
 
-The corners are slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. In r21 the
-registers on the top's ports lay within 99 ps (``core_clk``) and 4 ps (``apb_clk``) of the mean at
-the slow corner, and the partitions' port registers within 378 ps.
+The corners are slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. In r22 the
+registers on the top's ports lay within 59 ps (``core_clk``) and 3 ps (``apb_clk``) of the mean at
+the slow corner, and the partitions' port registers within 206 ps.
 
 Port budgets
 ------------
@@ -419,16 +420,12 @@ with a load of 20 fF (``constraints/rnc_top.drivers.sdc``, ``constraints/rnc_top
      -
      -
 
-All of these closed with the block's own views in r21. The top's sign-off passed slack in all 45
-mode and corner items (setup +0.227 ns, hold +0.075 ns). Flat timing across both levels, with each
-level's netlist and each corner's parasitics, does not close on this layout. In ``func`` at the
-slow corner the path from each partition's last scan flop (``g_fxh[1].u_fxh.we_q``) through its
-``scan_out`` pin to the top's ``scan_out`` port misses its 4.0 ns budget by up to 0.269 ns (four
-paths, TNS -0.995 ns). At the fast corner ``scan_in[3]`` misses hold at the top's first scan flop
-of its chain by 5 ps, in both modes. Every other path closes (setup at least +0.206 ns at the PHY,
-hold +0.069 ns). The scan ports carry no function in ``func``. In ``shift``, where they do, the
-``scan_out`` paths close with 19.7 ns to spare, but the hold miss at ``scan_in[3]`` stands there
-too, so the SoC should give that input 5 ps more hold until a later layout closes it.
+All of these closed with the block's own views in r22. The top's sign-off passed slack in all 45
+mode and corner items (setup +0.165 ns, hold +0.072 ns), timing the partitions through views
+written from each corner's extraction. Flat timing across both levels, with each level's netlist
+and each corner's parasitics, closes in both modes at both corners: setup +0.148 ns at slow (the
+PHY's ``reg_we``), hold +0.056 ns at fast. The partitions' ``scan_out`` paths, which end on port
+registers next to the partitions' pins, have at least +0.86 ns of setup at slow in ``func``.
 
 Resets and start-up
 ===================
@@ -487,7 +484,7 @@ Scan replaces every flop. There are nine chains, eight on ``core_clk`` and one o
 chain *i* runs from ``scan_in[i]`` through a segment of top flops and then chain *i* mod 2 of
 partition *i*/2 to ``scan_out[i]``. The chains were stitched by location after placement.
 
-.. list-table:: Chains of r21
+.. list-table:: Chains of r22
    :header-rows: 1
    :widths: 10 14 14 18 22 22
 
@@ -499,52 +496,52 @@ partition *i*/2 to ``scan_out[i]``. The chains were stitched by location after p
      - Length
    * - 0
      - ``core_clk``
-     - 418
+     - 448
      - ``u_part0`` 0
      - 3,375
-     - 3,793
+     - 3,823
    * - 1
      - ``core_clk``
-     - 417
+     - 447
      - ``u_part0`` 1
      - 3,375
-     - 3,792
+     - 3,822
    * - 2
      - ``core_clk``
-     - 503
+     - 482
      - ``u_part1`` 0
      - 3,375
-     - 3,878
+     - 3,857
    * - 3
      - ``core_clk``
-     - 503
+     - 482
      - ``u_part1`` 1
      - 3,375
-     - 3,878
+     - 3,857
    * - 4
      - ``core_clk``
-     - 352
+     - 350
      - ``u_part2`` 0
      - 3,375
-     - 3,727
+     - 3,725
    * - 5
      - ``core_clk``
-     - 352
+     - 349
      - ``u_part2`` 1
      - 3,375
-     - 3,727
+     - 3,724
    * - 6
      - ``core_clk``
-     - 322
+     - 315
      - ``u_part3`` 0
      - 3,375
-     - 3,697
+     - 3,690
    * - 7
      - ``core_clk``
-     - 321
+     - 315
      - ``u_part3`` 1
      - 3,375
-     - 3,696
+     - 3,690
    * - 8
      - ``apb_clk``
      - 92
@@ -553,9 +550,9 @@ partition *i*/2 to ``scan_out[i]``. The chains were stitched by location after p
      - 92
 
 The lengths are those that the scan shift simulation found on the routed netlists in the own checks
-of r21 (``make sim-scan-shift``), where every chain shifted a random pattern, all zeros and all ones
+of r22 (``make sim-scan-shift``), where every chain shifted a random pattern, all zeros and all ones
 at 40 ns. The top segments are in the top's chain file (``build/rnc_top/scan_chains.tsv``). At
-25 MHz the longest chain takes 3,878 cycles, 155.1 us, to load.
+25 MHz the longest chain takes 3,857 cycles, 154.3 us, to load.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -597,17 +594,17 @@ The PHY
    * - Place
      - origin (1,303.68, 0), orientation N, in the middle of the spine with its south edge on the
        outline
-     - floorplan DEF, r21
+     - floorplan DEF, r22
    * - Halo
      - 25 um on the west, east and north, 0 on the south (1,278.68 to 1,728.68, 0 to 525)
-     - floorplan DEF, r21
+     - floorplan DEF, r22
    * - Cells in the halo
-     - none of 157,048 components
-     - r21, ``make check-keepout``
+     - none of 158,212 components
+     - r22, ``make check-keepout``
    * - Routing blockages
      - Metal1 to Metal5 on the halo's sides, Metal1, Metal3 and Metal5 on its north strip, so a
        wire crosses it only straight to a PHY pin
-     - floorplan DEF, r21
+     - floorplan DEF, r22
    * - Line pins
      - ``line_p`` and ``line_n``, Metal2, 1 x 2 um on the PHY's south edge, at the block's own line
        pins
@@ -624,8 +621,8 @@ The PHY
      - 18 mA static (estimate)
      - the PHY's figures, interface specification
    * - Interface timing, flat
-     - setup +0.206 ns (slow), hold +0.069 ns (fast), 106 pins timed
-     - r21, ``make flat-timing``
+     - setup +0.148 ns (slow), hold +0.151 ns (fast), 106 pins timed
+     - r22, ``make flat-timing``
 
 The PHY's LEF, Liberty and simulation model are ours, written from the figures that the analog team
 gave (interface specification, section PHY). ``views/make_abus_phy_lef.py`` writes the LEF and
@@ -674,7 +671,7 @@ The result is read from ``BIST_STATUS`` (0x044), which a start clears.
 
 A pass reads 0x0000_0001. For example, a fault in the ``taps`` SRAM of ``u_part2`` (bit 5 + 4 x 2
 + 2) reads 0x0000_8003. The bench's ``bist`` and ``bist_stuck`` runs (one cell stuck in every
-512x64 SRAM, read twice) passed in the sign-off bench check of r21.
+512x64 SRAM, read twice) passed in the sign-off bench check of r22.
 
 Estimates and stand-in views
 ============================
@@ -689,14 +686,14 @@ Estimates and stand-in views
    * - PHY LEF, Liberty and model
      - the analog team's figures, written by our generators, with our own typical timing and
        antenna areas
-     - The PHY interface timing (+0.206 ns, +0.069 ns in r21) holds for these figures only.
+     - The PHY interface timing (+0.148 ns, +0.151 ns in r22) holds for these figures only.
    * - PHY current
      - 18 mA static, an estimate
-     - The power of r21 (80.24 mW) and every IR drop above, the PHY's pins included, are
+     - The power of r22 (78.69 mW) and every IR drop above, the PHY's pins included, are
        estimates.
    * - PHY layout
      - none, the cell is empty in our GDS
-     - DRC and LVS of r21 treat the PHY as a black box with no transistors drawn.
+     - DRC and LVS of r22 treat the PHY as a black box with no transistors drawn.
    * - SRAM fast corner
      - the kit's fast SRAM Liberty is characterized at 1.32 V and -55 C, while the cells' fast
        corner is 1.32 V and -40 C
@@ -716,8 +713,9 @@ Estimates and stand-in views
 Sign-off status
 ===============
 
-The run r21 (``make signoff`` from a clean checkout at commit 50fac89, after the RTL mends of
-3e6c844 and c0979e7) signs off both levels, and ``signoff/pending`` is empty.
+The run r22 (``make signoff`` from a clean checkout at commit e3853e2, after the RTL mends of
+3e6c844 and c0979e7 and the layout changes for flat timing) signs off both levels, and
+``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -728,21 +726,21 @@ The run r21 (``make signoff`` from a clean checkout at commit 50fac89, after the
      - Verdict
      - Open
    * - ``rnc_partition``
-     - r21, 50fac89
+     - r22, e3853e2
      - PASS, 30 checks passed
      - nothing
    * - ``rnc_top``
-     - r21, 50fac89
+     - r22, e3853e2
      - PASS, 31 checks passed
      - nothing
 
 Release 1.1 (commit 6224573, r20) was signed off on the RTL before the mends. It serves a
 coefficient request only between samples, so an APB access to COEF can hold the bus while a
 frame's microphones are missing, and its APB side uses the core reset's assertion unsynchronized.
-The SoC should take the views of r21.
+The SoC should take the views of r22.
 
-The own checks of r21 (port clocks, channels, keep-out, PHY IR drop, strict antennas, scan shift
-and four-state reset simulations) passed, and flat timing failed (see `Clocks and port timing`_).
+The own checks of r22 (flat timing, port clocks, channels, keep-out, PHY IR drop, strict antennas,
+scan shift and four-state reset simulations) passed.
 The following were not run or were left out:
 
 * the kit's extra DRC rules and the density check, at both levels,
@@ -756,7 +754,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff/``. Each file's run and commit are those of
-the run r21 at commit 50fac89, and ``MANIFEST.tsv`` lists every file with its size, MD5
+the run r22 at commit e3853e2, and ``MANIFEST.tsv`` lists every file with its size, MD5
 and commit.
 
 .. list-table::
@@ -771,80 +769,80 @@ and commit.
        empty ``abus_phy``)
      - ``make handoff``
      - ``flow/top_final.tcl``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_top/rnc_top.lef``
      - ``make handoff``
      - ``flow/top_abstract.tcl``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_top/rnc_top_slow.lib``, ``rnc_top_typ.lib``, ``rnc_top_fast.lib``
      - ``make handoff``
      - ``flow/top_abstract.tcl``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_top/rnc_top.v``
      - ``make handoff``
      - ``flow/top_final.tcl``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_top/rnc_top_slow.spef``, ``rnc_top_typ.spef``, ``rnc_top_fast.spef``
      - ``make handoff``
      - ``scripts/extract_spef.tcl``, the router's extraction of the final database with the
        platform's rules scaled by ``scripts/scale_rcx_capacitance.py``, one session a corner
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_top/rnc_top.func.sdc``, ``rnc_top.shift.sdc``
      - ``make handoff``
      - ``flow/top_abstract.tcl`` from ``constraints/rnc_top.*.sdc``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_partition/rnc_partition.gds``
      - ``make handoff``
      - ``flow/partition_final.tcl``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_partition/rnc_partition.lef``
      - ``make handoff``
      - ``flow/partition_abstract.tcl``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_partition/rnc_partition_slow.lib``, ``rnc_partition_typ.lib``,
        ``rnc_partition_fast.lib``
      - ``make handoff``
      - ``flow/partition_abstract.tcl``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_partition/rnc_partition.v``
      - ``make handoff``
      - ``flow/partition_final.tcl``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_partition/rnc_partition_slow.spef``, ``rnc_partition_typ.spef``,
        ``rnc_partition_fast.spef``
      - ``make handoff``
      - ``scripts/extract_spef.tcl``, as for the top
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_partition/rnc_partition.func.sdc``, ``rnc_partition.shift.sdc``
      - ``make handoff``
      - ``flow/partition_abstract.tcl`` from ``constraints/rnc_partition.*.sdc``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_partition/rnc_partition.budgets.sdc`` (port budgets)
      - ``make handoff``
      - ``scripts/partition_budgets.tcl``, the views' constraints as the timer holds them at the
        slow corner
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``abus_phy/abus_phy.lef``
      - ``make handoff``
      - ``views/make_abus_phy_lef.py``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``abus_phy/abus_phy_slow.lib``, ``abus_phy_typ.lib``, ``abus_phy_fast.lib``
      - ``make handoff``
      - ``views/make_abus_phy_lib.py``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``abus_phy/abus_phy.sv``
      - ``make handoff``
      - hand-written (``views/abus_phy.sv``), with the package it imports (``abus_phy_pkg.sv``)
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``flat_timing/`` (``func`` and ``shift``, slow and fast)
      - ``make handoff``
      - ``scripts/flat_timing.tcl``, ``scripts/port_clocks_report.tcl``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``rnc_top_floorplan.def``
      - ``make handoff``
      - ``scripts/write_soc_floorplan.py``
-     - r21, 50fac89
+     - r22, e3853e2
    * - ``MANIFEST.tsv`` (file, size, MD5, commit)
      - ``make handoff``
      - ``make handoff``
-     - r21, 50fac89
+     - r22, e3853e2

@@ -673,8 +673,8 @@ core-side accesses until the core side reports its handshake idle. A stale ackno
 never completes a new access.
 
 Scan replaces all flops. Core chain *i* (0 to 7) runs from ``scan_in[i]`` through a segment of top
-flops and then partition *i*/2's chain *i* mod 2 to ``scan_out[i]``, 3,696 to 3,878 flops each in the
-layout of r21 (3,375 in the partition and 321 to 503 in the top). The APB domain has a separate chain of 92 flops on
+flops and then partition *i*/2's chain *i* mod 2 to ``scan_out[i]``, 3,690 to 3,857 flops each in the
+layout of r22 (3,375 in the partition and 315 to 482 in the top). The APB domain has a separate chain of 92 flops on
 ``scan_in[8]`` and ``scan_out[8]``. The scan outputs are tied low in the RTL and the chains are
 stitched by location after the first global placement. The top's segments are taken from the
 spine quadrant next to their partition and run towards its pins. Each partition chain ends on
@@ -762,9 +762,9 @@ Into the SRAMs it errs the other way. An SRAM's hold requirement shrinks as it g
 -40 C, and the hold checks into the SRAMs are optimistic by that amount. The kit gives nothing to
 size it. As a rough estimate, even if the whole 0.23 ns between the typical and the fast view came
 from their 80 C of temperature and none from their 0.12 V, the 15 C would be worth about 0.04 ns.
-The partition's worst hold path ends at an SRAM input with +0.062 ns in the sign-off run of r21,
-so it keeps that estimate in hand, but not with a wide margin. The top's worst hold path in r21
-(+0.075 ns) runs from ``scan_in[3]`` to a scan flop.
+The partition's worst hold path ends at an SRAM input with +0.073 ns in the sign-off run of r22,
+and the top's at the history SRAM's data input with +0.072 ns, so both keep that estimate in hand,
+but not with a wide margin.
 
 Sizes and margins
 =================

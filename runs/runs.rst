@@ -351,3 +351,23 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - n/a
      - 0 (sign-off DRC clean in 590 rules)
      - 6.987 mm2
+   * - r22_release
+     - e3853e2
+     - rnc_partition
+     - scan chains end next to their pins, views from each corner's extraction; ``make signoff`` from a clean checkout; SIGNOFF PASS, 30 checks
+     - +0.535 (sign-off)
+     - 0
+     - +0.073
+     - 1,917 over the reduced capacity (global route)
+     - 0 (sign-off DRC clean in 590 rules)
+     - 1.438 mm2, 707,257 um2 cells
+   * - r22_release
+     - e3853e2
+     - rnc_top
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS, 31 checks (mutants 26 of 30); every own check passes, flat timing +0.148 ns setup and +0.056 ns hold
+     - +0.165 (sign-off)
+     - 0
+     - +0.072
+     - n/a
+     - 0 (sign-off DRC clean in 590 rules)
+     - 6.987 mm2

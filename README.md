@@ -16,40 +16,40 @@ after it for three faults at commits 3e6c844 and c0979e7.
 
 The routed top level: the four partitions (N, FN, S, FS, drawn as their abstracts) round the
 spine, the top's signal wires on Metal2 to Metal5 in the spine and the channels, and the PHY at
-the south edge in its halo (`make images`, commit 50fac89, the layout of r21).
+the south edge in its halo (`make images`, commit e186911, the layout of r22).
 
 ## Targets and results
 
-The figures are those of the run r21, `make signoff` from a clean checkout at commit 50fac89,
+The figures are those of the run r22, `make signoff` from a clean checkout at commit e3853e2,
 unless the Run column names another. The run rebuilt both levels from the mended RTL to GDS, ran
 the sign-off command on each level and then the project's own checks. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and 0.24 ns setup uncertainty, and hold also at the fast corner with 0.05 ns.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8 ns, setup and hold met in every mode and corner | setup +0.414 ns, hold +0.062 ns, all 39 items | r21, partition sign-off |
-| Core clock, top | 8 ns, setup and hold met in every mode and corner | setup +0.227 ns, hold +0.075 ns, all 45 items (both modes, three corners) | r21, top sign-off |
-| Flat timing across both levels | met in both modes at both corners | **not met**: setup -0.269 ns (slow, `func`, four paths from a partition's last scan flop to the top's `scan_out`), hold -0.005 ns (fast, both modes, `scan_in[3]` to its first scan flop) | r21, `make flat-timing` |
-| PHY interface in flat timing | met at both corners | setup +0.206 ns (slow), hold +0.069 ns (fast), 106 pins timed | r21, `make flat-timing` |
-| Port registers across levels | within 500 ps of the mean clock arrival | 378 ps skew at slow, 166 ps at fast | r21, `make check-port-clocks` |
-| Anti-noise latency | at most 290 cycles | 28 cycles | r21, bench check, workload run |
-| Cycles a sample | at most 31,250 | 2,653 | r21, bench check, workload run |
-| Die | 1.3:1, the outline of RTL freeze | 3,013.92 x 2,318.40 um, 6.987 mm2 (goal at most 6,987,500 um2), 1.300:1 | r21, goals check |
-| Partition outline | the outline of RTL freeze | 1,251.36 x 1,149.12 um (goal at most 1,438,000 um2) | r21, goals check |
-| Partition utilization | 62% at RTL freeze | 62.1% of the synthesized netlist (542,707 um2); placed cells fill 79.5% of the rows | r21, `make part_check` |
-| Channels between partitions | at most 40 um | 20.16 um | r21, `make check-channels` |
-| PHY keep-out | no cell in its 25 um halo | none of 157,048 components | r21, `make check-keepout` |
-| Static IR drop, partition | 1.5% | 0.073% (0.88 mV) | r21, partition sign-off |
-| Static IR drop, top | 1.5% | 0.053% on VDD, 0.042% on VSS, at 80.24 mW | r21, top sign-off |
-| Static IR drop at the PHY supply pins | 2% | 0.036% on VDD, 0.039% on VSS | r21, `make check-phy-ir` |
-| Antennas across the partitions' edges | none in the top GDS | none in 31 rules, with no credit for drivers joined on a higher metal | r21, `make check-strict-antenna` |
-| DRC, both levels | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release) | r21, both sign-offs, with a swap file |
-| LVS, both levels | clean | partition clean; top clean with 157,049 instances, 17,636 nets and 114 ports | r21, both sign-offs |
-| Scan chains | every chain shifts | 9 chains of 92 to 3,878 flops shift a pattern, zeros and ones | r21, `make sim-scan-shift` |
-| Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | r21, `make sim-reset-x` |
-| Coverage | 90% of lines and branches | partition 98.66% and 98.18%; top 98.62% and 98.10% | r21, both sign-offs |
-| Mutants | 85% caught (26 of 30) | partition 27 of 30; top 26 of 30 | r21, both sign-offs |
-| Partition cells | about 26,000 | 28,262 synthesized | r21, size check |
+| Core clock, partition | 8 ns, setup and hold met in every mode and corner | setup +0.535 ns, hold +0.073 ns, all 39 items | r22, partition sign-off |
+| Core clock, top | 8 ns, setup and hold met in every mode and corner | setup +0.165 ns, hold +0.072 ns, all 45 items (both modes, three corners) | r22, top sign-off |
+| Flat timing across both levels | met in both modes at both corners | setup +0.148 ns (slow, `func`), hold +0.056 ns (fast, both modes) | r22, `make flat-timing` |
+| PHY interface in flat timing | met at both corners | setup +0.148 ns (slow), hold +0.151 ns (fast), 106 pins timed | r22, `make flat-timing` |
+| Port registers across levels | within 500 ps of the mean clock arrival | 206 ps skew at slow, 134 ps at fast | r22, `make check-port-clocks` |
+| Anti-noise latency | at most 290 cycles | 28 cycles | r22, bench check, workload run |
+| Cycles a sample | at most 31,250 | 2,653 | r22, bench check, workload run |
+| Die | 1.3:1, the outline of RTL freeze | 3,013.92 x 2,318.40 um, 6.987 mm2 (goal at most 6,987,500 um2), 1.300:1 | r22, goals check |
+| Partition outline | the outline of RTL freeze | 1,251.36 x 1,149.12 um (goal at most 1,438,000 um2) | r22, goals check |
+| Partition utilization | 62% at RTL freeze | 62.1% of the synthesized netlist (542,707 um2); placed cells fill 79.5% of the rows | r22, `make part_check` |
+| Channels between partitions | at most 40 um | 20.16 um | r22, `make check-channels` |
+| PHY keep-out | no cell in its 25 um halo | none of 158,212 components | r22, `make check-keepout` |
+| Static IR drop, partition | 1.5% | 0.076% (0.92 mV) | r22, partition sign-off |
+| Static IR drop, top | 1.5% | 0.037% on VDD, 0.039% on VSS, at 78.69 mW | r22, top sign-off |
+| Static IR drop at the PHY supply pins | 2% | 0.036% on VDD, 0.039% on VSS | r22, `make check-phy-ir` |
+| Antennas across the partitions' edges | none in the top GDS | none in 31 rules, with no credit for drivers joined on a higher metal | r22, `make check-strict-antenna` |
+| DRC, both levels | no marker | none in 590 rules of the kit's deck (extra rules left out, as at a release) | r22, both sign-offs, with a swap file |
+| LVS, both levels | clean | partition clean; top clean with 158,213 instances, 17,848 nets and 114 ports | r22, both sign-offs |
+| Scan chains | every chain shifts | 9 chains of 92 to 3,857 flops shift a pattern, zeros and ones | r22, `make sim-scan-shift` |
+| Control outputs after reset | none unknown | 53 control outputs known for 200 cycles after both resets | r22, `make sim-reset-x` |
+| Coverage | 90% of lines and branches | partition 98.66% and 98.18%; top 98.62% and 98.10% | r22, both sign-offs |
+| Mutants | 85% caught (26 of 30) | partition 27 of 30; top 26 of 30 | r22, both sign-offs |
+| Partition cells | about 26,000 | 28,262 synthesized | r22, size check |
 
 ## Sign-off of the mended RTL
 
@@ -59,50 +59,49 @@ so an APB access to COEF no longer holds the bus while a frame's microphones are
 side takes the core reset through a two-flop synchronizer, and `bc_ready` falls with a BIST start.
 The testbench has a test for each, which fails on the earlier RTL (commit 74bf822).
 
-The run r21 ([runs/r21_release.rst](runs/r21_release.rst)), `make signoff` from a clean checkout
-at commit 50fac89, gives SIGNOFF PASS at both levels: the partition with 30 checks passed, the top
-with 31, among them the level below, the crossing check with the core reset's synchronizer and
-the mutant bar (26 of 30 caught). In the same run `make handoff` passes, and its manifest names
-that commit, and every own check passes but flat timing, which fails (see Open below). To rebuild
-it and its hand-off folder from a clean checkout, give the machine swap (see below) and run
+The layout was then changed so that flat timing across both levels closes (run record
+[runs/r22_release.rst](runs/r22_release.rst)): each partition scan chain ends on the flop nearest
+its `scan_out` pin (commit 70a100e), each corner's timing view of both levels is written from that
+corner's extraction (f225001), and the top's layout repairs the scan inputs' hold with 0.1 ns of
+margin and keeps setup slack in hold repair (1c46c83).
 
-    git checkout 50fac89
+The run r22, `make signoff` from a clean checkout at commit e3853e2, gives SIGNOFF PASS at both
+levels: the partition with 30 checks passed, the top with 31, among them the level below, the
+crossing check with the core reset's synchronizer and the mutant bar (26 of 30 caught). Every own
+check passes in the same run, flat timing included, and `make handoff` passes with a manifest that
+names that commit (`signoff: 14 passed, 0 failed`). To rebuild it and its hand-off folder from a
+clean checkout, give the machine swap (see below) and run
+
+    git checkout e3853e2
     make signoff
 
-Later commits change only documents and records. Release 1.1 (commit 6224573, r20) is the last
-release before the mends and carries the three faults. No ECO script or metal patch exists for
-either layout.
+Later commits change only documents, pictures and records. Release 1.1 (commit 6224573, r20) is the
+last release before the mends and carries the three faults. No ECO script or metal patch exists for
+any of the layouts.
 
 Closed: both levels at full size from the mended RTL through scan, clock trees, routing, antenna
 repair, fill and GDS, signed off at both levels by the sign-off command (slack in every mode and
 corner, extraction, electrical, clocks, crossings, equivalence, gate simulation, coverage,
 mutants, power, static IR drop, DRC, LVS, the level below, the outline goals and the run record);
-the PHY interface in flat timing, port clocks, channels, keep-out, the PHY's IR drop, strict
-antennas, scan shift and four-state reset; the hand-off views, the SoC floorplan DEF and its
-check, and the integration notes. `signoff/pending` is empty.
+flat timing across both levels in both modes at both corners, the PHY interface in flat timing,
+port clocks, channels, keep-out, the PHY's IR drop, strict antennas, scan shift and four-state
+reset; the hand-off views, the SoC floorplan DEF and its check, and the integration notes.
+`signoff/pending` is empty.
 
-Open, or left as they are (each in [runs/r21_release.rst](runs/r21_release.rst) or
+Open, or left as they are (each in [runs/r22_release.rst](runs/r22_release.rst) or
 [doc/design_review.rst](doc/design_review.rst)):
 
-- flat timing across both levels fails on the layout of r21, which the sign-off command, timing
-  the top with the partitions' Liberty views, does not see. In `func` at the slow corner the path
-  from each partition's last scan flop (`g_fxh[1].u_fxh.we_q`, a `sg13g2_sdfrbpq_1` driving
-  0.19 pF with a 1.2 ns slew) through its `scan_out` pin to the top's `scan_out` port misses by up
-  to 0.269 ns, and at the fast corner `scan_in[3]` misses hold at its first scan flop by 5 ps in
-  both modes. The partition's slow view, written with the typical extraction, hides the first. A
-  layout change and a whole run are needed, and neither fitted after r21;
-
-- the partition's global route ends 3,914 tracks over the flow's reduced layer capacity, each
-  edge with free tracks, with detailed routing clean (review row 8, r21);
+- the partition's global route ends 1,917 tracks over the flow's reduced layer capacity, each
+  edge with free tracks, with detailed routing clean (review row 8, r22);
 - the surviving mutants (partition 3, top 4) rest on reading the RTL, and a `--release` run, which
   counts the partition's own bench alone, would catch 24 of 30 there; the top's control survivor
   that never serves a request between FX beats is caught only by the partition's pin bench;
 - the race of the core reset's fall is not simulated (zero delay), only the synchronizer's latency
   and the outcome, and the minimum `core_rst_n` width of four `apb_clk` cycles is not tested;
 - the bench was not shortened: the workload keeps six frames, whose activity gives the recorded
-  power figures (19.1 s and 27.3 s of RTL simulation under load in r21);
-- the partitions' slow and fast timing views are written with the typical extraction; flat
-  timing with each corner's extraction closes at both corners (doc/integration.rst);
+  power figures (18.6 s and 18.1 s of RTL simulation under load in r22);
+- the slow and fast SPEF files, and the timing views written from them, come from the kit's
+  nominal extraction rules with scaled capacitance, not from corner rules (doc/integration.rst);
 - the kit's extra DRC rules and density, and DRC and LVS inside the SRAMs and the PHY, were not
   run.
 
@@ -122,9 +121,9 @@ file's size, checksum and commit, and `make signoff` rebuilds both levels from a
 runs the sign-off command on each level and then the project's own checks
 (`scripts/signoff_steps.sh`). `build/` holds every result, and
 each stage is redone only when the content of its inputs changes. The top's sign-off DRC needs more
-memory than 47 GB: give the machine swap (r14, r15, r18, r20 and r21 used a 64 GB swap file) before
-`make signoff`. The top's whole sign-off run took 2 hours 54 minutes in r21 at six threads, and
-the whole `make signoff` 3 hours 41 minutes.
+memory than 47 GB: give the machine swap (r14, r15, r18, r20, r21 and r22 used a 64 GB swap file) before
+`make signoff`. The top's whole sign-off run took 2 hours 35 minutes in r22 at six threads, and
+the whole `make signoff` 3 hours 21 minutes.
 
 | Folder | Holds |
 |---|---|
