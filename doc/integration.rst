@@ -444,9 +444,10 @@ specified in the interface specification (section Resets), in short:
    * - ``core_rst_n`` alone
      - The core domain, the partitions and the PHY return to reset. Registers take their reset
        values, counters, gain, freeze bits and interrupts are cleared and ``irq`` is 0. After the
-       release every SRAM is zeroed (``STATUS.INIT``). The APB side sees the reset two to three
-       ``apb_clk`` cycles after ``core_rst_n`` falls, and while it sees it, APB accesses to the
-       registers end with ``apb_pslverr`` and read data 0.
+       release every SRAM is zeroed (``STATUS.INIT``). The APB side acts on the reset from the
+       third or fourth rising edge of ``apb_clk`` after ``core_rst_n`` falls, and not before the
+       fifth or sixth after ``apb_rst_n`` rises. While it sees it, APB accesses to the registers
+       end with ``apb_pslverr`` and read data 0.
    * - ``apb_rst_n`` alone
      - The APB side returns to idle. The core domain keeps running with its registers, counters and
        ``irq``. After the release the first access waits until the core side's handshake is idle

@@ -607,10 +607,10 @@ with any gaps, and it sends no HEAD before the partitions have finished the prev
    * - UPD beat *k*, k = 0 to 127
      - x\ :sub:`i`\ (n-k)
 
-In the 14th cycle after the cycle in which a HEAD beat moves, the partition raises ``spk_valid`` for
-one cycle with both speaker sums. ``sts_busy`` is high from the cycle after the partition takes a
-beat until its work for that beat is done, and during init and BIST. The top allows for the register
-stages between them before it treats a sample as finished.
+``spk_valid`` is 1 for one cycle, the 15th after the cycle in which a HEAD beat moves (14 edges
+after the edge that takes it), with both speaker sums. ``sts_busy`` is high from the cycle after the
+partition takes a beat until its work for that beat is done, and during init and BIST. The top
+allows for the register stages between them before it treats a sample as finished.
 
 Coefficient port
 ----------------
@@ -654,14 +654,14 @@ well.
 BIST port
 ---------
 
-The top raises ``bist_start`` for one cycle only while all partitions are idle. ``bist_busy`` rises
-in the next cycle and falls when the March test and the init that follows it are done. While it is
-high, ``bc_ready`` is low and ``sts_busy`` is high, so a beat shown after the strobe waits and is
-taken after the init. In the cycle in which it falls, ``sts_busy`` falls as well and ``bc_ready``
-rises, unless a coefficient request strobed three or more cycles before that cycle is waiting, which
-is then served first. ``bist_fail`` is valid from the fall of ``bist_busy`` and held until the next
-start. After a core reset, ``bist_busy`` stays 0 until the next ``bist_start``, also during the
-init, and ``bist_fail`` stays 0 until the first BIST run ends.
+The top raises ``bist_start`` for one cycle only while all partitions are idle, and moves no beat in
+that cycle. ``bist_busy`` rises in the next cycle and falls when the March test and the init that
+follows it are done. While it is high, ``bc_ready`` is low and ``sts_busy`` is high, so a beat shown
+after the strobe waits and is taken after the init. In the cycle in which it falls, ``sts_busy``
+falls as well and ``bc_ready`` rises, unless a coefficient request strobed three or more cycles
+before that cycle is waiting, which is then served first. ``bist_fail`` is valid from the fall of
+``bist_busy`` and held until the next start. After a core reset, ``bist_busy`` stays 0 until the
+next ``bist_start``, also during the init, and ``bist_fail`` stays 0 until the first BIST run ends.
 
 Resets
 ======
@@ -707,13 +707,14 @@ counting edges as under `Partition release`_, coefficient accesses wait for the 
 are ignored until ENABLE is set and a frame start arrives. Software then reloads the coefficients.
 
 The APB side sees the core reset through a two-flop synchronizer on ``apb_clk``, so it acts on the
-reset from the third or fourth rising edge of ``apb_clk`` after ``core_rst_n`` falls. While it sees
-the reset, each access ends after one wait state with ``apb_pslverr`` and read data 0, and an access
-outstanding when it first sees the reset ends with ``apb_pslverr`` and has no effect. An access
-whose setup phase is sampled at one of the first three rising edges of ``apb_clk`` after
-``core_rst_n`` rises may end either way, with ``apb_pslverr`` or served normally. Later accesses
-are served. ``core_rst_n`` must stay low for at least four ``apb_clk`` cycles (80 ns), so that the
-APB side has withdrawn an outstanding request before the core side leaves reset.
+reset from the third or fourth rising edge of ``apb_clk`` after ``core_rst_n`` falls, and not before
+the fifth or sixth after ``apb_rst_n`` rises. While it sees the reset, each access ends after one
+wait state with ``apb_pslverr`` and read data 0, and an access outstanding when it first sees the
+reset ends with ``apb_pslverr`` and has no effect. An access whose setup phase is sampled at one of
+the first three rising edges of ``apb_clk`` after ``core_rst_n`` rises may end either way, with
+``apb_pslverr`` or served normally. Later accesses are served. ``core_rst_n`` must stay low for at
+least four ``apb_clk`` cycles (80 ns), so that the APB side has withdrawn an outstanding request
+before the core side leaves reset.
 
 APB reset alone
 ---------------
@@ -769,7 +770,9 @@ Requests that meet
    * - Init and traffic
      - Frames are ignored and coefficient accesses wait until the init ends.
    * - Frame complete while the previous sample runs
-     - Overrun. The frame is dropped and the last eight transmit words are sent again.
+     - Overrun. The frame is dropped and the last eight transmit words are sent again. If the
+       overrun comes before the accepted sample's words have gone out, the repeat may go ahead of
+       them, with the words sent before, or follow them, with theirs, which is free.
    * - Two channels mapped to one receive slot
      - Both take the word.
    * - Two speakers mapped to one transmit slot

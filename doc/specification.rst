@@ -394,15 +394,17 @@ Words before the first frame start after a core reset, an init, a BIST run or EN
 ignored. While ENABLE is 0, and during init and BIST, receive words are ignored and nothing is
 counted.
 
-The frame's references are complete when all four have arrived. The frame is then accepted if
-ENABLE is 1, no init or BIST is running and the previous sample has finished, which means that all
+The frame's references are complete when all four have arrived. The frame is then accepted if ENABLE
+is 1, no init or BIST is running and the previous sample has finished, which means that all
 partitions have processed their last UPD beat. An accepted frame writes the history, counts in
 ``FRAMES`` and issues HEAD with x(n) taken straight from the assembly registers. If the previous
 sample has not finished, the frame is an overrun and is dropped. It writes no history and issues no
 HEAD, its microphone words are discarded, ``OVERRUNS`` counts it and the overrun interrupt is set.
 The top then transmits the last eight transmitted samples again (zeros if there were none since the
-core reset) with the current transmit slot map. The gain does not step and the divergence monitor
-does not update for a dropped frame.
+core reset) with the current transmit slot map. If the overrun comes before the accepted sample's
+words have gone out, the repeat may go ahead of them, with the words sent before, or follow them,
+with theirs, which is free. The gain does not step and the divergence monitor does not update for a
+dropped frame.
 
 ERR waits for the frame's four error samples. The ERR beat of sample *n* becomes due in the first
 cycle in which the sample is accepted and all four microphones of its frame have arrived, or at the

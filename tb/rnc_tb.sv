@@ -25,7 +25,8 @@ module rnc_tb;
   // ways and makes one partition access, about 35 core cycles. The bound leaves ample margin.
   localparam int     COEF_IDLE_BOUND   = 300;
 
-  // The APB side acts on a core reset at the third or fourth apb_clk edge after its fall
+  // Once out of its own reset, the APB side acts on a core reset at the third or fourth
+  // apb_clk edge after its fall
   localparam int     APB_RESET_EDGE_FIRST = 3;
   localparam int     APB_RESET_EDGE_LAST  = 4;
 
