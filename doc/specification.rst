@@ -869,7 +869,9 @@ the following runs.
        The faults come from the benches' own SRAM models (``tb/sram_models.sv``), which otherwise
        behave as the kit's functional model.
    * - ``irq``
-     - Each interrupt source with its enable, the ``irq`` output and clearing by W1C.
+     - Each interrupt source with its enable, the ``irq`` output and clearing by W1C. Then all
+       four sources raised while masked and a core reset: ``IRQ_PENDING`` must read 0 after it,
+       and ``irq`` must stay low once every source is enabled.
 
 The ``regs`` and ``history`` runs cover the register map and the history pointer past its sixth
 bit. In every run the bench also checks that ``apb_pready`` is high only in an access phase and

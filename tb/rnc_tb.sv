@@ -1951,6 +1951,40 @@ module rnc_tb;
         expect_irq_fall(100);
         quick_frames(1);
       end
+
+      // A core reset clears pending bits that are set: all four sources raised while masked, then
+      // the reset. PENDING must read 0 after it, and irq must stay low with every source enabled.
+      wait_idle();
+      load_sparse(1, 26);
+      for (int p = 1; p < 3; p++) begin
+        for (int r = 0; r < 4; r++) begin
+          coef_write(p, tap_address(0, r, 0), 32'h6000_0000);
+          coef_write(p, tap_address(1, r, 0), 32'hA000_0000);
+        end
+      end
+      fork
+        begin
+          irq_event(IRQ_DIVERGENCE);
+          irq_event(IRQ_OVERRUN);
+          irq_event(IRQ_FRAME_ERROR);
+          irq_event(IRQ_BIST_DONE);
+        end
+        expect_irq_low(50);
+      join
+      check_reg(ADDR_IRQ_PENDING);
+      if (models[0].irq_pending != 4'hF) begin
+        fail($sformatf("pending bits %b before the core reset, expected 1111", models[0].irq_pending));
+      end
+      wait_idle();
+      assert_core_reset();
+      core_cycles(10);
+      release_core_reset();
+      apb_cycles(6);
+      wait_init();
+      check_reg(ADDR_IRQ_PENDING);
+      write_reg(ADDR_IRQ_ENABLE, 32'hF);
+      expect_irq_low(100);
+      check_reg(ADDR_IRQ_PENDING);
       finish_checks();
     endtask
 
