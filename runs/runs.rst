@@ -371,3 +371,23 @@ recorded sign-off run of each level, written by the sign-off command's ``--recor
      - n/a
      - 0 (sign-off DRC clean in 590 rules)
      - 6.987 mm2
+   * - r23_release
+     - 2860a52
+     - rnc_partition
+     - the ``irq`` run's core-reset section (bench only); ``make signoff`` from a clean checkout; GDS as r22; SIGNOFF PASS, 30 checks
+     - +0.535 (sign-off)
+     - 0
+     - +0.073
+     - as r22 (same GDS)
+     - 0 (sign-off DRC clean in 590 rules)
+     - 1.438 mm2, 707,257 um2 cells
+   * - r23_release
+     - 2860a52
+     - rnc_top
+     - ``make signoff`` from a clean checkout; GDS as r22; SIGNOFF PASS, 31 checks (mutants 26 of 30); every own check passes, flat timing +0.148 ns setup and +0.056 ns hold
+     - +0.165 (sign-off)
+     - 0
+     - +0.072
+     - n/a
+     - 0 (sign-off DRC clean in 590 rules)
+     - 6.987 mm2
